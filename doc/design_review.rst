@@ -1,0 +1,169 @@
+Langen-ZAE design review
+========================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each row below is a fault
+that was shown with a failing case, the fix that the plan or the
+specification now carries, and the bench run or flow run that covers it. Bench
+runs are named by their plusargs (``+test=NAME``). A second reading of the
+plan later added the rows S1 to S6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two zones with 16-unit appends in turn. After unit 14 the slot refused
+       its own next stripe for the 258 cycles of the parity drain, and the
+       in-order data stream held the other zone behind it. About 940 beats
+       per 1000 cycles against 995.
+     - serious
+     - Unit 0 of the next stripe writes only, so it follows the drain row by
+       row. A single zone runs near one beat per cycle, and 15/16 is its
+       floor.
+     - ``lengths``, ``workload``, ``one_zone``
+   * - R2
+     - Zones one stripe apart with 1-unit appends in turn. The parity drain
+       and the other zone's unit 14 wanted one channel every stripe, and
+       beat-by-beat priority let parity beats into a data unit.
+     - serious
+     - A staging FIFO is granted to one source for a whole unit, first beat
+       to ``tlast``, and the R1 interlock.
+     - ``lengths`` (four offsets), the channel check in every run
+   * - R3
+     - Staging depth 4 with one beat per entry gave about 810 beats per 1000
+       cycles, since the pointer round trip is about five core cycles. A
+       5-bit Gray count over 24 codes changed three bits at the wrap.
+     - serious
+     - Two beats per entry, full and empty straight from the synchronizers,
+       and a Gray sequence of ``2 x STAGE_DEPTH`` codes with one-bit steps
+       across the wrap.
+     - ``tests/run_fifo.sh`` at depths 4, 8 and 12 and two clock ratios
+   * - R4
+     - Four acknowledgments of one stripe taken one a cycle, and two zones
+       closing a cycle apart, put the first completion 3 and 16 cycles past
+       the 7-cycle bound.
+     - serious
+     - The bound counts from the acknowledgment at the core side of its FIFO.
+       All four FIFOs are read every cycle, each slot keeps its ring head in a
+       register, and slots are served in turn.
+     - RTL assertion on every stripe, ``review``
+   * - R5
+     - Acknowledgments named the open slot. A slot reused by another zone at
+       the same stripe number was closed by the old zone's acknowledgments.
+     - serious
+     - Descriptors and acknowledgments name zone, stripe, unit and generation.
+       A slot is reused only after its drain has ended and its ring region is
+       empty.
+     - ``review``
+   * - R6
+     - A core reset alone cleared the zone table while programs were still
+       running, and the old acknowledgments closed the reopened zone's
+       stripes. Clearing the channel side also withdrew a stalled transfer.
+     - serious
+     - The channel output register, its unit-in-progress flag and the
+       generation are reset by ``ch_rst_n`` only. A cut unit ends with an
+       abort beat, and acknowledgments of another generation are dropped.
+     - ``reset_core``
+   * - R7
+     - A channel reset alone at beat 100 of a unit let the core side send
+       beats 100 to 255 as a new packet without a descriptor.
+     - serious
+     - The unit fails, the core side drops its remaining beats, and a channel
+       starts a packet only with a unit's first beat.
+     - ``reset_ch``
+   * - R8
+     - A zone filled to its capacity, 4 mod 15 units, never closed its last
+       stripe without a host close, so its last completion and its slot were
+       held for ever.
+     - serious
+     - Reaching the capacity finishes the zone and closes its last stripe
+       short.
+     - ``zone_ops``, case ``capacity_4mod15``
+   * - R9
+     - Three met5 stages, a met4 drop and three leaf levels over 4.54 mm of
+       trunk gave about 4.29 ns of insertion with derates, over the 4.0 ns
+       bound.
+     - serious
+     - Two met5 stages of paired ``clkbuf_16``, about 30 met4 drops feeding
+       the leaf buffers directly, leaf transition at most 0.22 ns at ss.
+     - The clock tree stage and its insertion, skew and trunk reports (first
+       full pass)
+   * - R10
+     - The SRAM views limit ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns of
+       transition, which no cell meets at ss, so repair stops. A ``dout``
+       pin allows only 27.6 fF.
+     - serious
+     - Run-time views without the limit, the block's own limit in the SDC, the
+       pins listed for sign-off with their reason, and a buffer near each
+       ``dout1`` pin.
+     - Placement run at ss without RSZ-0090, and the ``electrical`` check of
+       the first full sign-off
+   * - R11
+     - The plan named late derates only.
+     - minor
+     - 5% early and late on cells and nets at every corner, 10% on the SRAMs,
+       and 4% late aging on cells and macros at ss.
+     - ``signoff run --early`` in CI
+   * - S1
+     - Zone 0 takes 7 units, is closed, and takes one more. The plan starts a
+       new stripe at offset 7, so the unit lands on a die that the LBA does
+       not map to, and a 150-unit zone closed after every unit needs 150
+       stripes.
+     - serious
+     - A short close moves the write pointer up to the next multiple of 15,
+       and the skipped LBAs stay unwritten. The offset then always gives the
+       stripe, unit and die.
+     - ``zone_ops``, case ``zone_ops``
+   * - S2
+     - Three drains queue behind a channel that is held. Zone A's unit 0
+       takes the channel that zone B's drain needs, while it waits for A's
+       drain, which waits behind B's. Intake hangs.
+     - serious
+     - The parity engine takes a beat of unit 0 only after its slot's drain
+       has read that row, so unit 0 cannot hold a channel before its drain
+       has taken its own.
+     - ``review``
+   * - S3
+     - A core reset and then a channel reset bring the generation back to a
+       value that an old program still carries, and its late acknowledgment
+       is counted for a new unit. Four core resets within one program time
+       do the same.
+     - serious
+     - Controllers drop the acknowledgments they owe at ``ch_rst_n``. The
+       channel side counts unacknowledged units per generation and, after a
+       core reset, starts no new unit until the new value's count is zero.
+     - ``reset_core``
+   * - S4
+     - Four zones are open with partial stripes, and an append to a fifth
+       zone stands before a close of zone 0 on the command stream. A waiting
+       append blocks the close for ever.
+     - serious
+     - With no free slot, an append waits only if some slot is draining a
+       zone that is no longer open, and otherwise gets NO_SLOT at once.
+     - ``errors``
+   * - S5
+     - A channel reset fails units 4 to 7 of a stripe whose units 8 to 14 are
+       still to come. Closing the stripe then either releases completions
+       before their data is programmed or leaves them held for ever.
+     - serious
+     - The stripe is marked failed and stays open. It closes when its parity
+       has been sent and every sent unit is acknowledged or failed.
+     - ``reset_ch``
+   * - S6
+     - An asynchronous reset clears crossing-FIFO pointers while the other
+       domain still samples them, so a multi-bit jump can be read as a
+       valid pointer, and the two halves of the core domain disagree on a
+       beat.
+     - serious
+     - Each reset reaches the other domain only through synchronizers. A
+       reading side that is held flushes to the write pointer, a writing
+       side waits until the reading side has stopped flushing, and pointers
+       are cleared only while both domains are in reset.
+     - ``reset_both`` (assertion swept over the cycles of a transfer),
+       ``reset_core``, ``reset_ch``

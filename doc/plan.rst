@@ -1,0 +1,467 @@
+Langen-ZAE plan
+===============
+
+Langen-ZAE is the zone append and stripe-parity engine of an automotive
+zoned-namespace SSD controller. It takes append commands and their data from
+the host write buffer at the west end of a 3:1 strip, gives each append its
+LBA, cuts the data into 4 KiB units, sends every unit to one of sixteen dies
+behind four flash channel controllers at the east end, and adds one parity
+unit to every stripe of fifteen data units. An append is completed towards the
+host only when every stripe that holds its data has been programmed.
+
+The block is hardened flat in sky130hd as one level, ``zae``, with about
+35,000 placed cells and ten SRAM macros, at 80 MHz on the core clock and
+85 MHz on the channel clock, and is signed off at the aged slow corner. The
+ports, formats and status codes are given in the interface specification. This
+document is the specification of how the block works and why it is sized as
+it is.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Append intake
+     - ``zae_intake``
+     - Skid buffers on ``cmd_`` (64 bit) and ``wdata_`` (128 bit). Joins the
+       two words of a CONFIG packet and flags malformed commands.
+   * - Offset allocator
+     - ``zae_allocator``
+     - Zone table of 16 zones and the four open slots. Decides one command a
+       cycle, in order, and issues one job for each.
+   * - Stripe mapper
+     - ``zae_stripe_mapper``
+     - Tags every beat with its zone, slot, stripe, unit position, beat and
+       channel, opens stripes in the tracker, and writes ring entries.
+   * - Parity engine
+     - ``zae_parity``
+     - Running XOR of each slot's current stripe in eight 512x32 macros, and
+       the drain of each parity unit.
+   * - Channel dispatch
+     - ``zae_dispatch``
+     - Crossbar from data and parity to the four staging FIFOs, one unit at a
+       time on each.
+   * - Staging FIFO
+     - ``zae_stage_fifo``
+     - Asynchronous FIFO for each channel, ``STAGE_DEPTH`` entries of two
+       beats, and the channel-side output register.
+   * - Acknowledgment FIFO
+     - ``zae_ack_fifo``
+     - Four entries for each channel, from the channel domain to the core,
+       with the generation filter.
+   * - Completion tracker
+     - ``zae_completion``
+     - Stripe windows, committed pointers, and the completion ring in two
+       256x32 macros.
+   * - Wrappers
+     - ``zae_sram_512x32``, ``zae_sram_256x32``, ``zae_clock_gate``,
+       ``zae_sync``, ``zae_reset_sync``, ``zae_relay``
+     - Kit macros, ``sky130_fd_sc_hd__sdlclkp`` clock gates, synchronizers,
+       reset synchronizers, and the register slice used on long wires.
+
+The signals between the units are listed in the unit boundaries note.
+
+A command moves through the intake to the allocator, which looks up its zone,
+decides the outcome and moves the write pointer in the cycle in which it
+accepts the command. An accepted append becomes a WRITE job for the mapper.
+The mapper takes the append's beats from the intake in order and tags each
+one. The parity engine takes every tagged beat, folds it into its slot's
+accumulator and passes it on. The dispatch writes the beat into the staging
+FIFO of the unit's channel, and the channel side sends it out on ``chN_``.
+Acknowledgments come back through the acknowledgment FIFOs to the tracker,
+which closes stripes, moves committed pointers and releases completions.
+
+Stripe and die mapping
+----------------------
+
+A unit is one LBA of 4 KiB, 256 beats of 16 bytes. Offset ``o`` within a zone
+is unit position ``u = o mod 15`` of stripe ``s = o div 15``. Stripe ``s`` puts
+its parity on die ``p = s mod 16`` and data unit ``u`` on die
+``(p + 1 + u) mod 16``. Die ``d`` is die ``d div 4`` of channel ``d mod 4``.
+Consecutive units therefore walk the four channels, every unit of one stripe
+goes to a different die, and unit 0 of stripe ``s + 1`` goes to channel
+``(s + 2) mod 4`` while the parity of stripe ``s`` goes to channel ``s mod 4``.
+
+The allocator keeps the stripe and unit position of each zone's write pointer
+next to the pointer and steps them with it, so no division is needed. A short
+close moves the write pointer up to the next multiple of 15. A zone therefore
+always opens at unit 0 of a stripe, and an offset always gives its die.
+
+Zone states and configuration
+-----------------------------
+
+A zone is configured by a two-word CONFIG packet on the command stream, which
+sets its base LBA and capacity and makes it EMPTY. The first append opens it
+in a free slot. CLOSE and FINISH end its current stripe, short if it is
+partial, and a zone whose write pointer reaches its capacity is finished in
+the same way. A closed zone keeps its slot until the slot's drain has ended
+and every completion of the slot has left. An append to it in that time reopens
+it in the same slot.
+
+When no slot is free, an append that needs one waits if some slot is still
+draining a zone that is no longer open, since that slot will be returned
+without any further command. Otherwise it is refused at once with NO_SLOT.
+This keeps a CLOSE that stands behind the append on the command stream from
+being blocked by it.
+
+.. list-table:: Zone table entry
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - state
+     - 3
+   * - base LBA
+     - 32
+   * - capacity
+     - 22
+   * - write pointer
+     - 22
+   * - stripe and unit position of the write pointer
+     - 20 + 4
+   * - slot held, and its number
+     - 1 + 2
+
+Pipeline
+--------
+
+The allocator works in three stages: it registers the command, reads the zone
+entry, then decides and writes it back. A command to the zone that the
+previous command changed takes the changed entry from a forwarding path, so
+two appends to one zone can be accepted in consecutive cycles. The allocator
+runs ahead of the data, because the job stream holds several jobs, so the next
+append's first beat can follow the previous append's last beat in the next
+cycle.
+
+The parity engine's schedule for beat ``i`` of slot ``k``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+     - Action
+   * - read
+     - t
+     - Port 1 of group ``i mod 2`` reads row ``128k + i/2`` (not for unit 0,
+       whose operand is zero)
+   * - merge
+     - t+1
+     - ``dout1``, valid after the falling edge, is XORed with the beat into a
+       register
+   * - write
+     - t+2
+     - Port 0 of the same group writes the sum back
+
+Memory organization and port schedule
+-------------------------------------
+
+The eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros form two groups of four,
+128 bits wide and 512 rows deep. The even group holds the even beats of every
+unit and the odd group the odd beats. Slot ``k`` owns rows ``128k`` to
+``128k + 127`` of both groups, so each slot has exactly 4 KiB, one unit. Port 1
+does every read and port 0 every write.
+
+Beats of an append alternate between the groups, since every append starts on
+a unit boundary. At full rate one group has a read and a write in a cycle and
+the other is idle, so the drain reads the idle group through port 1. A drain
+that would hit the busy group waits one cycle and then runs in the opposite
+phase at one beat a cycle. A read and a write of one group in one cycle never
+meet on a row, because they are two beats apart.
+
+The drain of a slot starts once unit 14 has written its last row, or at a
+seal with at least one data unit, and sends 256 beats to the parity die. Drains
+run one at a time in the order in which they were queued. Unit 0 of the next
+stripe reads nothing, so it follows the drain row by row: the parity engine
+takes beat ``i`` of unit 0 only once the drain has read beat ``i``. The next
+stripe starts while the drain runs, and intake waits only where unit 0 catches
+up with a drain that a busy channel holds back. Because unit 0 cannot pass its
+slot's drain, it never holds a channel before that drain has taken its own, so
+queued drains cannot wait on a unit 0 that waits on them.
+
+The two ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros form the completion ring,
+64 bits by 256 entries, 64 entries per slot. Port 0 writes an entry when the
+last beat of its append has been tagged (so that the FRAMING bit is known), and
+port 1 reads the next entry into the slot's head register.
+
+Channel dispatch
+----------------
+
+The dispatch grants a staging FIFO to one source for a whole unit, from its
+first beat to ``tlast``, so a channel never carries two units interleaved.
+Data and parity can write two different FIFOs in one cycle. A parity unit
+whose channel is held by another zone's unit waits for that unit's end, and
+at a tie for a free FIFO the parity unit goes first. The dispatch reports every
+unit whose first beat enters a FIFO to the tracker, so that the tracker knows
+which units were sent.
+
+Completion tracker
+------------------
+
+The tracker maps the zone of each acknowledgment to its slot and keeps, for
+each slot, a window of four stripes. A window entry holds the stripe number,
+the zone offset at which the stripe ends, the sent and done masks of its
+sixteen units, a failed flag and a sealed flag (the parity unit has been
+sent). A stripe closes when it is sealed and every sent unit is done. The
+committed pointer of a slot moves to the end of the oldest stripe in the
+window once that stripe has closed, in stripe order only, and the entry is
+freed for stripe ``s + 4``.
+
+Each slot keeps the head of its ring region in a register. The head leaves
+when the committed pointer has passed the end of its append. Slots with a
+releasable head, and the queue of completions that need no slot, are served
+in turn. All four acknowledgment FIFOs are read in every cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Edge
+     - Period
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - ``core_clk``
+     - west
+     - 12.5 ns functional, 40 ns scan shift
+     - 0.40 / 0.05 ns
+   * - ``ch_clk``
+     - ``ch_clk``
+     - east
+     - 11.764 ns functional, 40 ns scan shift
+     - 0.45 / 0.05 ns
+
+The clocks are asynchronous. The only crossings are the four staging FIFOs
+(core to channel), the four acknowledgment FIFOs (channel to core) and the
+reset levels. No configuration register is read in the channel domain, since
+``tuser`` carries everything that the channel side needs.
+
+A staging FIFO entry holds two beats. Its Gray pointers count over
+``2 x STAGE_DEPTH`` codes, taken from a range centred in the next power of two
+so that the wrap also changes one bit, and are compared in binary. Full and
+empty come straight from the synchronizer outputs.
+
+Each reset is asserted asynchronously in its own domain and released through
+``zae_reset_sync``. The other domain sees it only through a two-flop
+synchronizer, so there it is asserted and released on its own clock. Crossing
+FIFO pointers have no asynchronous reset. A reading side that is held by
+either reset flushes, copying the synchronized write pointer into its read
+pointer. A writing side writes only while neither it nor the reading side is
+held or flushing, so nothing written can be lost to a flush that ends later.
+A writing side clears its pointer only while both domains are in reset, which
+covers power-up.
+
+The channel-side output register, its unit-in-progress flag, the generation
+and the outstanding counts are reset by ``ch_rst_n`` only, so a transfer
+already offered on ``chN_`` is never withdrawn. A unit cut short by a core
+reset ends with an abort beat. The generation steps at each core reset, and
+acknowledgments of another generation are dropped before they enter the
+FIFO. Each channel counts the units it has sent and not yet seen acknowledged,
+for each generation value, and after a core reset starts no new unit until
+the new value's count is zero. This keeps a late acknowledgment from four
+resets ago from being counted against a new unit. The channel controllers
+must drop the acknowledgments they owe at ``ch_rst_n``, since that reset
+clears the counts.
+
+A channel reset alone fails every unit that was sent and not yet
+acknowledged. The dispatch drops the rest of a cut unit and starts later
+units at their first beat. The tracker marks the lost units done and failed,
+and their stripes stay open until they are sealed, then close failed.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held for 16 periods of the slower clock, with both clocks
+running. The steps that it must cover, counted in cycles of the clock that
+runs them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Own-domain reset synchronizer releases after the pin rises
+     - 2
+   * - Level synchronizer into the other domain
+     - 2 to 3
+   * - Reading side copies the settled write pointer (flush)
+     - 1
+   * - Flushed read pointer reaches the writing side
+     - 2 to 3
+   * - Writing side sees the reading side's flush end
+     - 2 to 3
+
+The longest chain is about 11 cycles of the slower clock, so 16 leaves
+margin. In functional mode 16 periods are 200 ns.
+
+Modes
+~~~~~
+
+Two modes are timed. ``func`` has ``scan_en`` and ``test_mode`` at 0.
+``shift`` has both at 1, with both clocks at 40 ns, every clock gate enabled
+through its test input, and the reset synchronizers bypassed by
+``test_mode``. Scan is full, with separate chains for each clock domain:
+chains 0 to 5 on ``core_clk`` and 6 and 7 on ``ch_clk``.
+
+Throughput and latency
+----------------------
+
+One beat per cycle at 80 MHz is 1.28 GB/s. A stripe is 15 units, 3,840 beats.
+With two or more open zones the sustained rate must be at least 995 beats per
+1000 cycles, so at most about 19 cycles may be lost for every 3,840 beats, for
+any append length and zone order.
+
+.. list-table:: Cycles lost
+   :header-rows: 1
+
+   * - Event
+     - Cycles
+     - Why
+   * - Append boundary
+     - 0
+     - Jobs are decided ahead of the data
+   * - Unit boundary
+     - 0
+     - The next unit goes to another channel
+   * - Seal (CLOSE, FINISH, capacity reached)
+     - 1
+     - The seal token takes one slot of the tagged stream
+   * - Stripe end, other zone's data next
+     - 0
+     - The drain reads the idle group and writes another FIFO
+   * - Stripe end, same zone next
+     - about 5
+     - Unit 0 waits until the drain has read row 0
+
+A single zone loses about 5 cycles a stripe, about 999 beats per 1000 cycles.
+Its floor, if the drain did not overlap the next stripe, would be 15/16 (the
+bench holds it to 930).
+
+Each staging FIFO is written at one beat per core cycle while a unit passes,
+and read at one beat per channel cycle. A pointer round trip through two-flop
+synchronizers both ways takes about five core cycles, so the writing side
+needs about five beats of room. Entries of two beats give eight beats at depth
+4, so every depth from 4 to 12 runs at the same rate.
+
+The stripe-close bound of 7 core cycles counts from the cycle in which the
+stripe's last acknowledgment shows at the core side of its FIFO to its first
+completion on ``cpl_``, with ``cpl_tready`` high and no other completion
+waiting. One cycle is the acknowledgment relay. The tracker then looks up the
+slot and window entry, updates the masks, detects the close, moves the
+committed pointer, compares it with the ring head, selects the slot and
+registers the completion. An assertion in ``zae_completion`` checks the bound
+on every stripe in every bench run.
+
+Floorplan
+---------
+
+The die is 4540 x 1530 um, with the core 10 um inside it (6.83 mm2 of core).
+Utilization is the standard-cell area after scan insertion plus the macro
+area, over the core area. The ten macros take 2.658 mm2 (8 x 683.1 x 416.54
+um and 2 x 479.78 x 397.5 um). With about 0.44 mm2 of cells, utilization is
+45%, the starting utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place (core coordinates, um)
+     - Orientation
+   * - Ring macro, bits 31:0 (``u_ring_lo``)
+     - x 100, y 40
+     - R0
+   * - Ring macro, bits 63:32 (``u_ring_hi``)
+     - x 100, top edge at y 1470
+     - MX
+   * - Parity columns c0 to c3, south row
+     - x 640, 1383.1, 2126.2, 2869.3, y 40
+     - R0
+   * - Parity columns c0 to c3, north row
+     - same x, top edge at y 1470
+     - MX
+
+The even group is columns c0 and c1 (``u_even_b0`` to ``b3``), the odd group
+c2 and c3 (``u_odd_b0`` to ``b3``), with bits 63:0 in the south row. Both rows
+turn port 1 to the centre channel, which is 597 um high and holds the parity
+logic next to its macros and the 128-bit path. Port 0 pins face the die edge
+and are reached through the 60 um gaps between macros and a 40 um channel
+along each long edge. Intake, allocator and tracker sit in the west 640 um.
+Dispatch, the staging and acknowledgment FIFOs and the channel clock tree fill
+the east 968 um, each channel in the band of its pins. The data path, the
+drain path and the acknowledgment path each get one ``zae_relay`` stage near x
+= 2260, so that no register-to-register wire is longer than about 2.4 mm.
+
+Pins are on the west and east edges only. The west edge holds about 290 pins
+(commands, data, completions, core clock, reset and test), the east edge about
+790 (the four channels in the channel controllers' order, acknowledgments,
+channel clock and reset). Every port is registered inside the block.
+
+The power grid has met1 rails, vertical met4 straps, horizontal met5 straps
+and a met4 to met5 grid over each macro. Supply enters only at the met5 strap
+ends on the west and east edges, which are the IR drop sources. Signals route
+on met1 to met4. ``core_clk`` runs on a double-width met5 trunk from its west
+pin to the middle of the strip, then splits into east and west spines, driven
+by paired ``clkbuf_16`` in two stages, with about 30 double-width met4 drops
+feeding the leaf buffers directly. ``ch_clk`` has a short trunk of the same
+kind in the east region.
+
+The SRAM views limit ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns of
+transition, which no cell meets, and each ``dout`` pin to 27.6 fF. The flow
+works on run-time copies of the views without that transition limit, the SDC
+sets the block's own limit, and those pins are listed for sign-off with their
+reason. Every ``dout1`` pin gets a buffer within 100 um.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Basis
+   * - Placed standard cells
+     - about 35,000
+     - Staging FIFOs about 2,100 per entry over four channels, allocator 6k,
+       parity 5k, tracker 4k, dispatch 3.5k, intake and mapper 2.5k, tree,
+       ``dout1`` buffers and repair 3.5k
+   * - ``STAGE_DEPTH``
+     - legal 4 to 12
+     - Set at the first synthesis to come nearest 35,000 placed cells
+   * - Sustained intake, two zones
+     - at least 995 beats per 1000 cycles
+     - See Throughput and latency
+   * - Single zone
+     - at least 930 beats per 1000 cycles
+     - The drain overlaps the next stripe
+   * - Stripe close
+     - at most 7 core cycles
+     - See Throughput and latency
+   * - Core clock tree
+     - insertion at most 4.0 ns, skew at most 0.6 ns at ss
+     - About 2.4 ns with derates: port driver, two met5 stages, met4 drop,
+       leaf
+   * - Transition
+     - 0.75 ns data, 0.40 ns clock, 0.22 ns at leaf clock pins at ss
+     - Typical clock-pin slew at most 150 ps
+   * - Derates
+     - 5% early and late on cells and nets at every corner, 10% on the SRAMs'
+       typical-only arcs, 4% more late on cells and macros at ss
+     - Hold unaged
+   * - IR drop
+     - 2% per rail at ss (32 mV)
+     - 5 mW per 512x32 and 3 mW per 256x32 macro, about 15 mV with 55 met5
+       straps per net fed from both ends
+   * - Ring
+     - 64 entries per slot
+     - A slot with 64 completions waiting holds its next command
+   * - Stripe window
+     - 4 stripes per slot
+     - 15,360 beats of one zone may wait for acknowledgments
