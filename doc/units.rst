@@ -224,10 +224,13 @@ Mapper to parity engine and tracker
      - 1
      - last beat of unit 14
 
-The mapper sends ``open_valid``, ``open_slot``, ``open_stripe`` (20) and
-``open_end`` (22, the zone offset after the stripe's last unit, at most the
-capacity) with beat 0 of unit 0 of each stripe, and holds that beat until
-``window_free[4 x slot + stripe mod 4]`` is high. At the last beat of a WRITE,
+The mapper pulses ``open_valid`` for one cycle, with ``open_slot``,
+``open_stripe`` (20) and ``open_end`` (22, the zone offset after the stripe's
+last unit, at most the capacity), in the first cycle in which beat 0 of unit 0
+of a stripe is shown on ``tb_*``, and holds that beat until
+``window_free[4 x slot + stripe mod 4]`` is high. ``ring_wr_valid`` likewise
+pulses once, in the cycle in which the last beat of a WRITE or a ring-entry
+seal is first shown. At the last beat of a WRITE,
 and at a ring-entry seal, it sends ``ring_wr_valid``, ``ring_wr_slot`` and
 ``ring_wr_entry`` (64).
 
@@ -273,7 +276,12 @@ remaining beats. No unit starts while ``ch_reset`` is high.
 The dispatch reports each unit whose first beat enters a staging FIFO:
 ``sent_valid[0]`` and ``sent_desc[27:0]`` for data, ``sent_valid[1]`` and
 ``sent_desc[55:28]`` for parity. ``chrst_mark`` pulses once when
-``ch_reset`` rises, after every unit reported before it.
+``ch_reset`` rises, at least one cycle after every unit reported before it.
+
+Every data unit of a stripe is reported before its parity unit. This follows
+from the buffering between the parity engine and the dispatch, which holds
+far fewer than 256 beats: the parity engine cannot take beat 255 of unit 14,
+which queues the drain, before unit 14's first beat has entered its FIFO.
 
 Acknowledgments to tracker
 --------------------------
