@@ -3,7 +3,7 @@
 module zae
   import zae_pkg::*;
 #(
-  parameter int STAGE_DEPTH = 8
+  parameter int STAGE_DEPTH = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

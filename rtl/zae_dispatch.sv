@@ -266,7 +266,9 @@ module zae_dispatch
   // the reports never collide.
   always_comb begin
     sent_next      = '0;
-    sent_desc_next = '{default: '0};
+    for (int s = 0; s < 2; s++) begin
+      sent_desc_next[s] = '0;
+    end
     for (int c = 0; c < CHANNELS; c++) begin
       if (pop[c] && out_first[c]) begin
         sent_next[out_parity[c]]      = 1'b1;
