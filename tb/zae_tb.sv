@@ -18,6 +18,7 @@ module zae_tb;
   logic core_rst_n = 0;
   logic ch_rst_n = 0;
   string test_name = "workload";
+  string scenario = "";
   int unsigned seed = 1;
   string case_dir = "tests/cases";
   zae_tb_host host = new();
@@ -148,6 +149,10 @@ module zae_tb;
   longint mark_beats [$];
   longint mark_cycles [$];
   longint mark_beats_window [$];
+  longint accept_cycle [logic [15:0]];
+  longint complete_cycle [logic [15:0]];
+  logic [63:0] complete_word [logic [15:0]];
+  realtime complete_time [logic [15:0]];
 
   // command driver
   always @(posedge core_clk or negedge core_rst_n) begin
@@ -158,6 +163,7 @@ module zae_tb;
       if (cmd_tvalid && cmd_tready) begin
         void'(host.cmd_queue.pop_front());
         cmds_accepted++;
+        if (cmd_tdata[63:60] != 0) accept_cycle[cmd_tdata[15:0]] = core_cycle;
       end
       if (!cmd_tvalid || cmd_tready) begin
         if (host.cmd_queue.size() > 0 && !random_percent(cmd_gap_percent)) begin
@@ -230,6 +236,9 @@ module zae_tb;
         bench_error("completion withdrawn or changed while stalled");
       if (cpl_tvalid && cpl_tready) begin
         cpls_taken++;
+        complete_cycle[cpl_tdata[15:0]] = core_cycle;
+        complete_word[cpl_tdata[15:0]] = cpl_tdata;
+        complete_time[cpl_tdata[15:0]] = $realtime;
         host.check_completion(cpl_tdata);
       end
       cpl_offered = cpl_tvalid && !cpl_tready;
@@ -292,6 +301,7 @@ module zae_tb;
   // scenario helpers
 
   task automatic stop_fail(string message);
+    if (scenario.len() > 0) message = {message, " in case ", scenario};
     bench_error(message);
     $display("state: cmd_tvalid %0d cmd_tready %0d wdata_tvalid %0d wdata_tready %0d cpl_tvalid %0d cpl_tready %0d",
              cmd_tvalid, cmd_tready, wdata_tvalid, wdata_tready, cpl_tvalid, cpl_tready);
@@ -530,6 +540,61 @@ module zae_tb;
     $display("backpressure: %0d beats, %0d completions", beats_accepted, cpls_taken);
   endtask
 
+  // unit after a short close (S1)
+  task automatic zone_ops_short_close();
+    logic [31:0] base;
+    logic [15:0] tag;
+    logic [15:0] single_tags [6];
+    unit_key_t key;
+
+    scenario = "S1 short close";
+    $display("zone_ops: seven units, close, one more unit");
+    base = host.zone_base_of(6);
+    host.configure(6, base, 1000);
+    host.append(6, 7);
+    host.close_zone(6);
+    host.append(6, 1);
+    tag = host.last_tag;
+    host.close_zone(6);
+    wait_idle();
+
+    // check offset 15, stripe 1 unit 0, die 2
+    key = unit_key(6, 1, 0);
+    if (!complete_word.exists(tag) || complete_word[tag][47:16] != base + 32'd15)
+      bench_error($sformatf("append after a short close has LBA %h, expected %h",
+                            complete_word[tag][47:16], base + 32'd15));
+    if (!unit_arrival.exists(key) || unit_arrival[key] != unit_channel(1, 0))
+      bench_error($sformatf("append after a short close did not arrive as stripe 1 unit 0 on die %0d",
+                            unit_die(1, 0)));
+    for (int u = 7; u < DATA_UNITS; u++)
+      if (unit_arrival.exists(unit_key(6, 0, u))) bench_error($sformatf("unit %0d of the short stripe 0 was sent", u));
+
+    // close after every unit
+    $display("zone_ops: close after every single unit");
+    base = host.zone_base_of(7);
+    host.configure(7, base, 1000);
+    foreach (single_tags[i]) begin
+      host.append(7, 1);
+      single_tags[i] = host.last_tag;
+      host.close_zone(7);
+    end
+    wait_idle();
+
+    // check one stripe per unit
+    foreach (single_tags[i]) begin
+      key = unit_key(7, i, 0);
+      if (!complete_word.exists(single_tags[i]) || complete_word[single_tags[i]][47:16] != base + 32'(DATA_UNITS * i))
+        bench_error($sformatf("single-unit append %0d has LBA %h, expected %h",
+                              i, complete_word[single_tags[i]][47:16], base + 32'(DATA_UNITS * i)));
+      if (!unit_arrival.exists(key) || unit_arrival[key] != unit_channel(i, 0))
+        bench_error($sformatf("single-unit append %0d did not arrive as stripe %0d unit 0 on die %0d",
+                              i, i, unit_die(i, 0)));
+      if (!unit_seen.exists(unit_key(7, i, PARITY_UNIT)))
+        bench_error($sformatf("stripe %0d of zone 7 has no parity unit", i));
+    end
+    scenario = "";
+  endtask
+
   task automatic run_zone_ops();
     configure_zones(0, 5);
 
@@ -566,7 +631,7 @@ module zae_tb;
     wait_idle();
 
     // capacity 4 mod 15 filled without a close
-    $display("zone_ops: zone of 19 units filled without a close");
+    $display("zone_ops: case capacity_4mod15, a zone of 19 units filled without a close");
     host.configure(2, host.zone_base_of(2), 19);
     host.append(2, 8);
     host.append(2, 7);
@@ -593,6 +658,8 @@ module zae_tb;
     host.finish_zone(1);
     host.close_zone(0);
     wait_idle();
+
+    zone_ops_short_close();
   endtask
 
   task automatic wait_commands_stalled(int quiet_cycles, int limit);
@@ -610,6 +677,36 @@ module zae_tb;
       last_count = cmds_accepted;
       if (waited > limit) stop_fail("commands never stalled on a full completion ring");
     end
+  endtask
+
+  // close queued behind an append that finds no slot (S4)
+  task automatic errors_close_behind_refused();
+    logic [15:0] refused_tag;
+    logic [15:0] close_tag;
+
+    scenario = "S4 close behind a refused append";
+    $display("errors: append to a fifth zone ahead of a close, four zones open");
+    for (int z = 0; z < 3; z++) host.configure(z, host.zone_base_of(z) + 32'h0080_0000, 1000);
+    hold_new_acks = 1;
+    for (int z = 0; z < 4; z++) host.append(z, 3);
+    host.append(4, 2);
+    refused_tag = host.last_tag;
+    host.close_zone(0);
+    close_tag = host.last_tag;
+    host.append(4, 2);
+    close_zones(1, 4);
+
+    // NO_SLOT must come while no slot can be returned
+    wait_immediate(20000);
+    $display("errors: NO_SLOT %0d cycles after its command was taken, every acknowledgment held",
+             complete_cycle[refused_tag] - accept_cycle[refused_tag]);
+    wait_cycles(200);
+    if (complete_cycle.exists(close_tag)) bench_error("close of zone 0 completed before its stripe was acknowledged");
+    hold_new_acks = 0;
+    wait_idle(100000);
+    if (complete_cycle[refused_tag] > complete_cycle[close_tag])
+      bench_error("NO_SLOT completion came after the close behind it");
+    scenario = "";
   endtask
 
   task automatic run_errors();
@@ -672,6 +769,7 @@ module zae_tb;
     host.append(11, 3);
     close_zones(8, 4);
     wait_idle();
+    errors_close_behind_refused();
 
     // full completion ring
     $display("errors: full completion ring");
@@ -686,25 +784,100 @@ module zae_tb;
     wait_idle();
   endtask
 
+  // drains queued behind a held channel (S2)
+  task automatic review_drain_queue();
+    int zone_c;
+    int zone_b;
+    int zone_a;
+    unit_key_t next_unit;
+
+    zone_c = 12;
+    zone_b = 13;
+    zone_a = 14;
+    scenario = "S2 drains behind a held channel";
+    $display("review: drains of stripes 0, 2 and 0 queued behind channel 0");
+    for (int z = zone_c; z <= zone_a; z++) host.configure(z, host.zone_base_of(z), 1000);
+
+    // bring every zone to unit 14 of its stripe while channel 0 runs
+    host.append(zone_c, 14);
+    host.append(zone_b, 44);
+    host.append(zone_a, 14);
+    wait_sent();
+    wait_unit_seen(zone_b, 1, PARITY_UNIT);
+    wait_unit_seen(zone_a, 0, DATA_UNITS - 2);
+    wait_channels_quiet();
+
+    // hold channel 0, finish the three stripes, then ask for zone A's next unit 0
+    channel_stall[0] = 1;
+    wait_ch_cycles(4);
+    host.append(zone_c, 1);
+    host.append(zone_b, 1);
+    host.append(zone_a, 1);
+    host.append(zone_a, 1);
+    wait_unit_seen(zone_b, 2, DATA_UNITS - 1);
+    wait_unit_seen(zone_a, 0, DATA_UNITS - 1);
+    wait_cycles(3000);
+
+    // check zone C's drain waits on channel 0 and zone A's unit 0 holds no channel
+    if (!(ch_tvalid[0] && ch_tuser[0][31] && ch_tuser[0][27:24] == 4'(PARITY_UNIT) && ch_tuser[0][3:0] == 4'(zone_c)))
+      bench_error($sformatf("zone %0d parity is not waiting on channel 0 (tvalid %0d, %s)",
+                            zone_c, ch_tvalid[0], describe(ch_tuser[0][29:0])));
+    next_unit = unit_key(zone_a, 1, 0);
+    if (unit_arrival.exists(next_unit))
+      bench_error($sformatf("zone %0d stripe 1 unit 0 took channel %0d before its own drain took channel 0",
+                            zone_a, unit_channel(1, 0)));
+    $display("review: channel 0 offers %s, zone %0d stripe 1 unit 0 not started, releasing at cycle %0d",
+             describe(ch_tuser[0][29:0]), zone_a, core_cycle);
+    channel_stall[0] = 0;
+    host.close_zone(zone_c);
+    host.close_zone(zone_b);
+    host.close_zone(zone_a);
+    wait_idle(100000);
+    if (!unit_arrival.exists(next_unit)) bench_error($sformatf("zone %0d stripe 1 unit 0 never arrived", zone_a));
+    scenario = "";
+  endtask
+
+  // stripe close to first completion at the ports (R4)
+  function automatic void check_close_bound(logic [15:0] tag, int zone, int waiting);
+    realtime latency;
+    realtime bound;
+
+    // Allow one channel period for the acknowledgment port register and three core periods
+    // for its synchronizer, because the 7-cycle bound counts from the core side of the FIFO.
+    latency = complete_time[tag] - stripe_ack_time[stripe_key(zone, 0)];
+    bound = (7 + 3 + waiting) * core_period + ch_period;
+    $display("review: zone %0d stripe 0 completion %0.1f ns after its last acknowledgment, limit %0.1f ns",
+             zone, latency, bound);
+    if (latency > bound)
+      bench_error($sformatf("zone %0d completion %0.1f ns after its stripe closed, limit %0.1f ns", zone, latency, bound));
+  endfunction
+
   task automatic run_review();
+    logic [15:0] first_tag;
+    logic [15:0] second_tag;
+
     // four acknowledgments of one stripe in one cycle
     $display("review: four acknowledgments of one stripe together");
     configure_zones(0, 4);
     hold_every_ack = 1;
     host.append(0, 15);
+    first_tag = host.last_tag;
     wait_sent();
     wait_unit_seen(0, 0, PARITY_UNIT);
     wait_ch_cycles(20);
     @(negedge ch_clk);
     hold_every_ack = 0;
     wait_idle();
+    check_close_bound(first_tag, 0, 0);
 
     // two zones whose stripes close one cycle apart
     $display("review: two stripes closing one cycle apart");
     for (int u = 0; u <= PARITY_UNIT; u++) unit_hold[unit_key(1, 0, u)] = 1;
     for (int u = 0; u <= PARITY_UNIT; u++) unit_hold[unit_key(2, 0, u)] = 1;
     host.append(1, 15);
+    first_tag = host.last_tag;
     host.append(2, 15);
+    second_tag = host.last_tag;
     wait_sent();
     wait_unit_seen(1, 0, PARITY_UNIT);
     wait_unit_seen(2, 0, PARITY_UNIT);
@@ -718,6 +891,8 @@ module zae_tb;
     unit_hold.delete(unit_key(2, 0, DATA_UNITS - 1));
     close_zones(0, 3);
     wait_idle();
+    check_close_bound(first_tag, 1, 1);
+    check_close_bound(second_tag, 2, 1);
 
     // slot reused by another zone at the same stripe number, old acknowledgments late
     $display("review: slot reuse with late acknowledgments");
@@ -761,6 +936,8 @@ module zae_tb;
     host.close_zone(10);
     host.close_zone(11);
     wait_idle();
+
+    review_drain_queue();
   endtask
 
   // reset runs
@@ -780,6 +957,99 @@ module zae_tb;
     host.append(zone, units);
     host.close_zone(zone);
     wait_idle();
+  endtask
+
+  function automatic int owed_count();
+    return channel_owed[0] + channel_owed[1] + channel_owed[2] + channel_owed[3];
+  endfunction
+
+  // four core resets with generation 0 units unacknowledged (S3)
+  task automatic reset_core_generation_wrap();
+    logic [31:0] base;
+    longint received;
+
+    scenario = "S3 four core resets";
+    wait_idle();
+    wait_channels_quiet();
+    if (current_gen != 0) ch_reset_pulse();
+    $display("reset_core: six generation 0 units held over four core resets");
+    base = host.zone_base_of(4);
+    hold_new_acks = 1;
+    host.configure(4, base, 1000);
+    host.append(4, 6);
+    wait_sent();
+    for (int u = 0; u < 6; u++) wait_unit_seen(4, 0, u);
+    wait_ch_cycles(20);
+    hold_old_acks = 1;
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(20);
+      core_reset_pulse();
+    end
+    hold_new_acks = 0;
+    if (current_gen != 0) bench_error($sformatf("generation is %0d after four core resets, expected 0", current_gen));
+    if (owed_count() != 6) bench_error($sformatf("%0d of the six old units are unacknowledged, expected all", owed_count()));
+
+    // same zone and stripe again, data acknowledgments held and parity free
+    host.configure(4, base, 1000);
+    host.append(4, 6);
+    host.close_zone(4);
+    for (int u = 0; u < 6; u++) unit_hold_current[unit_key(4, 0, u)] = 1;
+    received = units_received;
+    wait_cycles(1500);
+    $display("reset_core: %0d units started while the old acknowledgments were held", units_received - received);
+    if (units_received != received)
+      bench_error($sformatf("%0d units started while generation 0 units of an earlier reset were unacknowledged",
+                            units_received - received));
+
+    // return the old acknowledgments late, they must close nothing
+    $display("reset_core: releasing the old acknowledgments");
+    hold_old_acks = 0;
+    for (int u = 0; u < 6; u++) wait_unit_seen(4, 0, u);
+    wait_unit_seen(4, 0, PARITY_UNIT);
+    wait_cycles(800);
+    if (host.ring_expect[4].size() != 2)
+      bench_error("zone 4 completed while its new data units were unacknowledged");
+    for (int u = 0; u < 6; u++) unit_hold_current.delete(unit_key(4, 0, u));
+    wait_idle();
+    wait_channels_quiet();
+    scenario = "";
+  endtask
+
+  // core reset then channel reset, old acknowledgments dropped by the controllers (S3)
+  task automatic reset_core_then_channel();
+    logic [31:0] base;
+
+    scenario = "S3 core reset then channel reset";
+    $display("reset_core: core reset then channel reset with generation 0 units unacknowledged");
+    base = host.zone_base_of(6);
+    hold_new_acks = 1;
+    host.configure(6, base, 1000);
+    host.append(6, 4);
+    wait_sent();
+    for (int u = 0; u < 4; u++) wait_unit_seen(6, 0, u);
+    wait_ch_cycles(20);
+    hold_old_acks = 1;
+    core_reset_pulse();
+    hold_new_acks = 0;
+    wait_cycles(20);
+    if (owed_count() != 4) bench_error($sformatf("%0d of the four old units are unacknowledged, expected all", owed_count()));
+    ch_reset_pulse();
+    hold_old_acks = 0;
+
+    // generation 0 again, none of the old units may block or close anything
+    host.configure(6, base, 1000);
+    host.append(6, 4);
+    host.close_zone(6);
+    for (int u = 0; u < 4; u++) unit_hold_current[unit_key(6, 0, u)] = 1;
+    for (int u = 0; u < 4; u++) wait_unit_seen(6, 0, u, 20000);
+    wait_unit_seen(6, 0, PARITY_UNIT, 20000);
+    wait_cycles(800);
+    if (host.ring_expect[6].size() != 2)
+      bench_error("zone 6 completed while its new data units were unacknowledged");
+    for (int u = 0; u < 4; u++) unit_hold_current.delete(unit_key(6, 0, u));
+    wait_idle();
+    wait_channels_quiet();
+    scenario = "";
   endtask
 
   task automatic run_reset_core();
@@ -844,11 +1114,12 @@ module zae_tb;
     host.append(3, 2);
     wait_unit_seen(3, 0, 1);
     hold_old_acks = 1;
-    hold_new_acks = 0;
     for (int i = 0; i < 4; i++) begin
       wait_cycles(20);
       core_reset_pulse();
     end
+    hold_new_acks = 0;
+    $display("reset_core: %0d old units unacknowledged after the resets", owed_count());
     host.configure(3, host.zone_base_of(3), 1000);
     host.append(3, 2);
     host.close_zone(3);
@@ -857,6 +1128,61 @@ module zae_tb;
     hold_old_acks = 0;
     wait_idle();
     wait_channels_quiet();
+
+    reset_core_generation_wrap();
+    reset_core_then_channel();
+  endtask
+
+  // channel reset inside a stripe that is still filling (S5)
+  task automatic reset_ch_open_stripe();
+    int failed_before;
+
+    scenario = "S5 channel reset in an open stripe";
+    $display("reset_ch: reset with units 4 to 7 unacknowledged, then units 8 to 14");
+    wait_idle();
+    wait_channels_quiet();
+    ack_delay_min = 1;
+    ack_delay_max = 16;
+    failed_before = host.status_count[ST_PROG_FAIL];
+    host.configure(5, host.zone_base_of(5) + 32'h0080_0000, 1000);
+    host.append(5, 4);
+    wait_sent();
+    for (int u = 0; u < 4; u++) wait_unit_seen(5, 0, u);
+    wait_channels_quiet();
+    for (int u = 4; u < 8; u++) unit_hold[unit_key(5, 0, u)] = 1;
+    host.append(5, 4);
+    wait_sent();
+    for (int u = 4; u < 8; u++) wait_unit_seen(5, 0, u);
+    wait_ch_cycles(20);
+    if (owed_count() != 4) bench_error($sformatf("%0d of units 4 to 7 are unacknowledged, expected all", owed_count()));
+    ch_reset_pulse();
+    for (int u = 4; u < 8; u++) unit_hold.delete(unit_key(5, 0, u));
+
+    // fill the stripe with every later acknowledgment held
+    for (int u = 8; u <= PARITY_UNIT; u++) begin
+      unit_hold_current[unit_key(5, 0, u)] = 1;
+      unit_must_ack[unit_key(5, 0, u)] = 1;
+    end
+    host.append(5, 3);
+    host.append(5, 2);
+    host.append(5, 2);
+    wait_sent();
+    for (int u = 8; u <= PARITY_UNIT; u++) wait_unit_seen(5, 0, u);
+    wait_cycles(1000);
+    if (host.ring_expect[5].size() != 5) bench_error("zone 5 completed while units 8 to 15 were unacknowledged");
+
+    // data first, parity last
+    for (int u = 8; u < DATA_UNITS; u++) unit_hold_current.delete(unit_key(5, 0, u));
+    wait_cycles(600);
+    if (host.ring_expect[5].size() != 5) bench_error("zone 5 completed while its parity was unacknowledged");
+    unit_hold_current.delete(unit_key(5, 0, PARITY_UNIT));
+    wait_idle();
+    if (host.status_count[ST_PROG_FAIL] - failed_before != 5)
+      bench_error($sformatf("%0d of 5 appends of the failed stripe completed with PROGRAM_FAIL",
+                            host.status_count[ST_PROG_FAIL] - failed_before));
+    host.close_zone(5);
+    wait_idle();
+    scenario = "";
   endtask
 
   task automatic run_reset_ch();
@@ -899,6 +1225,8 @@ module zae_tb;
     wait_idle();
     wait_channels_quiet();
     if (host.status_count[ST_PROG_FAIL] == 0) bench_error("no append completed with PROGRAM_FAIL after channel resets");
+
+    reset_ch_open_stripe();
   endtask
 
   function automatic bit channel_busy_parity();
@@ -906,6 +1234,42 @@ module zae_tb;
       if (channel_beat[c] >= 100 && channel_beat[c] < 108 && ch_tuser[c][27:24] == 4'd15) return 1;
     return 0;
   endfunction
+
+  // assertion on consecutive core cycles of a unit transfer, both orders (S6)
+  task automatic reset_both_cycle_sweep();
+    string first;
+
+    ack_delay_min = 40;
+    ack_delay_max = 40;
+    for (int order = 0; order < 2; order++) begin
+      for (int k = 0; k < 10; k++) begin
+        longint target;
+        first = (order == 0) ? "core" : "channel";
+        scenario = $sformatf("S6 cycle %0d, %s reset first", k, first);
+        $display("reset_both: assertion %0d cycles after beat 300, %s reset first", k, first);
+        host.configure(0, host.zone_base_of(0), 1000);
+        target = beats_accepted + host.queued_beats() + 300;
+        host.append(0, 2);
+        while (beats_accepted < target) @(posedge core_clk);
+        wait_cycles(k);
+        #(1.0);
+
+        // assert half a channel period apart, release together
+        if (order == 0) core_rst_n = 0;
+        else ch_rst_n = 0;
+        #(ch_period / 2.0);
+        if (order == 0) ch_rst_n = 0;
+        else core_rst_n = 0;
+        #(reset_length);
+        core_rst_n = 1;
+        ch_rst_n = 1;
+        #(0.01);
+        short_sequence(2, 1);
+        wait_channels_quiet();
+      end
+    end
+    scenario = "";
+  endtask
 
   task automatic run_reset_both();
     ack_delay_min = 1;
@@ -937,6 +1301,8 @@ module zae_tb;
       short_sequence(2, 3);
       wait_channels_quiet();
     end
+
+    reset_both_cycle_sweep();
   endtask
 
   // case replay
@@ -1133,7 +1499,8 @@ module zae_tb;
     fork
       begin
         #(limit_ns);
-        $display("watchdog: run %s still going at %0.0f ns", test_name, limit_ns);
+        $display("watchdog: run %s still going at %0.0f ns%s", test_name, limit_ns,
+                 (scenario.len() > 0) ? {" in case ", scenario} : "");
         host.report(core_cycle);
         $display("BENCH FAIL");
         $finish;

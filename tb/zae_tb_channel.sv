@@ -62,8 +62,11 @@ module zae_tb_channel
   endfunction
 
   function automatic bit held(owed_t entry);
+    unit_key_t key;
+    key = unit_key(entry.descriptor[3:0], entry.descriptor[23:4], entry.descriptor[27:24]);
     if (hold_every_ack) return 1;
-    if (unit_hold.exists(unit_key(entry.descriptor[3:0], entry.descriptor[23:4], entry.descriptor[27:24]))) return 1;
+    if (unit_hold.exists(key)) return 1;
+    if (entry.epoch == core_reset_count && unit_hold_current.exists(key)) return 1;
     if (entry.epoch == core_reset_count) return hold_new_acks;
     return hold_old_acks;
   endfunction
@@ -114,6 +117,11 @@ module zae_tb_channel
                               CHANNEL, describe(unit_descriptor), describe(owed[i].descriptor)));
     end
 
+    // an acknowledgment offered but not yet taken is still owed
+    if (offering && !offered_stray && offered.descriptor[29:28] == gen && offered.epoch != unit_epoch)
+      bench_error($sformatf("ch%0d: unit %s started while %s of an earlier reset is offered and not taken",
+                            CHANNEL, describe(unit_descriptor), describe(offered.descriptor)));
+
     // check die mapping
     if (unit_channel(stripe, unit) != CHANNEL)
       bench_error($sformatf("ch%0d: unit %s belongs on channel %0d (die %0d)",
@@ -138,6 +146,8 @@ module zae_tb_channel
         unit_known = 0;
       end
     end
+
+    if (unit_epoch == core_reset_count) unit_arrival[unit_key(zone, stripe, unit)] = CHANNEL;
 
     if (log_units) begin
       logged_tuser.push_back(tuser);

@@ -35,6 +35,7 @@ package zae_tb_host_pkg;
     expect_t immediate_expect [$];
     expect_t ring_expect [16][$];
     logic [15:0] tag_next = 16'h0001;
+    logic [15:0] last_tag = 16'h0000;
 
     // expected completions of a replayed case
     bit vector_mode = 0;
@@ -182,6 +183,7 @@ package zae_tb_host_pkg;
       op = word0[63:60];
       zone = word0[59:56];
       tag = word0[15:0];
+      last_tag = tag;
       cmd_queue.push_back(word0);
       case (op)
         OP_APPEND: malformed = (word0[55:54] != 0) || (word0[47:16] != 0);
@@ -269,6 +271,13 @@ package zae_tb_host_pkg;
         if (flags == 0 && !stripe_acked(entry.zone, int'(s)))
           bench_error($sformatf("completion %s before stripe %0d of zone %0d was acknowledged",
                                 show_cpl(word), s, entry.zone));
+        for (int u = 0; u <= PARITY_UNIT; u++) begin
+          unit_key_t key;
+          key = unit_key(entry.zone, int'(s), u);
+          if (unit_must_ack.exists(key) && !unit_acked.exists(key))
+            bench_error($sformatf("completion %s before unit %0d of stripe %0d of zone %0d was acknowledged",
+                                  show_cpl(word), u, s, entry.zone));
+        end
       end
 
       status = word[55:52];

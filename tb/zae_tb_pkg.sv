@@ -89,6 +89,8 @@ package zae_tb_pkg;
   logic [31:0] unit_lba [unit_key_t];
   bit unit_seen [unit_key_t];
   bit unit_acked [unit_key_t];
+  int unit_arrival [unit_key_t];
+  bit unit_must_ack [unit_key_t];
   byte stripe_state [stripe_key_t];
   realtime stripe_ack_time [stripe_key_t];
 
@@ -98,6 +100,7 @@ package zae_tb_pkg;
   // channel controller behaviour
   bit unit_fail [unit_key_t];
   bit unit_hold [unit_key_t];
+  bit unit_hold_current [unit_key_t];
   bit hold_every_ack = 0;
   bit hold_old_acks = 0;
   bit hold_new_acks = 0;
@@ -131,10 +134,14 @@ package zae_tb_pkg;
     foreach (unit_lba[key]) if (key[27:24] == 4'(zone)) units.push_back(key);
     foreach (unit_seen[key]) if (key[27:24] == 4'(zone)) units.push_back(key);
     foreach (unit_acked[key]) if (key[27:24] == 4'(zone)) units.push_back(key);
+    foreach (unit_arrival[key]) if (key[27:24] == 4'(zone)) units.push_back(key);
+    foreach (unit_must_ack[key]) if (key[27:24] == 4'(zone)) units.push_back(key);
     foreach (units[i]) begin
       unit_lba.delete(units[i]);
       unit_seen.delete(units[i]);
       unit_acked.delete(units[i]);
+      unit_arrival.delete(units[i]);
+      unit_must_ack.delete(units[i]);
     end
     foreach (stripe_state[key]) if (key[23:20] == 4'(zone)) stripes.push_back(key);
     foreach (stripe_ack_time[key]) if (key[23:20] == 4'(zone)) stripes.push_back(key);
@@ -148,6 +155,8 @@ package zae_tb_pkg;
     unit_lba.delete();
     unit_seen.delete();
     unit_acked.delete();
+    unit_arrival.delete();
+    unit_must_ack.delete();
     stripe_state.delete();
     stripe_ack_time.delete();
   endfunction

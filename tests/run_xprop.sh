@@ -5,7 +5,6 @@ set -u
 cd "$(dirname "$0")/.."
 out=build/tb/xprop
 mkdir -p "$out"
-sram="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog"
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # Icarus cannot parse every SystemVerilog construct of the RTL, so Yosys first
@@ -13,7 +12,7 @@ files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['
 echo "writing the RTL as plain Verilog"
 if ! yosys -q -l "$out/yosys.log" -p "
     read_verilog -lib tb/models/sky130_fd_sc_hd__sdlclkp_1.v;
-    read_verilog -lib $sram/sky130_sram_2kbyte_1rw1r_32x512_8.v $sram/sky130_sram_1kbyte_1rw1r_32x256_8.v;
+    read_verilog -lib tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v;
     read_slang $files --top zae;
     proc;
     bwmuxmap;
@@ -24,22 +23,12 @@ if ! yosys -q -l "$out/yosys.log" -p "
   exit 1
 fi
 
-# The kit models use their memory array before declaring it, which Icarus
-# rejects, so run-time copies declare it first.
-echo "copying the SRAM models"
-for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
-  awk '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/ { next }
-       { print }
-       /parameter RAM_DEPTH/ { print "reg [DATA_WIDTH-1:0]    mem [0:RAM_DEPTH-1];" }' \
-    "$sram/$macro.v" > "$out/$macro.v"
-done
-
 echo "building xprop_tb with Icarus"
 if ! iverilog -g2012 -o "$out/xprop_tb.vvp" -s xprop_tb \
     "$out/zae_rtl.v" \
     tb/models/sky130_fd_sc_hd__sdlclkp_1.v \
-    "$out/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
-    "$out/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
+    tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+    tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
     tb/xprop_tb.v > "$out/build.log" 2>&1; then
   tail -30 "$out/build.log"
   echo "xprop test: build failed"
