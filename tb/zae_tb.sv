@@ -1328,6 +1328,10 @@ module zae_tb;
     string lines [$];
 
     ran = 0;
+    // Take case names with or without their extension
+    if (name.len() < 4 || name.substr(name.len() - 4, name.len() - 1) != ".vec") begin
+      name = {name, ".vec"};
+    end
     fd = $fopen({case_dir, "/", name}, "r");
     if (fd == 0) begin
       bench_error($sformatf("case %s cannot be opened", name));
