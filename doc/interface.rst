@@ -268,9 +268,9 @@ data, and the descriptor of the unit that it ends.
 
 The generation starts at 0 after a channel reset and steps by one (modulo 4)
 at every core reset. An acknowledgment whose generation differs from the
-current one is accepted and dropped. After a core reset the channels start no
-new unit until every unit sent earlier with the new generation value has been
-acknowledged.
+current one is accepted and dropped. After a core reset each channel starts
+no new unit until every unit that it sent earlier with the new generation
+value has been acknowledged. The channels wait independently.
 
 Completions
 -----------
@@ -405,9 +405,11 @@ reset and ``chN_tvalid`` during a channel reset.
      - Every zone becomes UNCONFIGURED, every slot, stripe, completion and
        committed pointer is lost, and the staged entries of all eight crossing
        FIFOs are dropped. A unit that a channel has started ends with one abort
-       beat once the channel accepts it. The generation steps by one. The
-       channels keep sending nothing new until every unit earlier sent with
-       the new generation value has been acknowledged. Acknowledgments of
+       beat once the channel accepts it. A beat already offered when the
+       reset comes stays offered, with the old generation, until it is taken.
+       The generation steps by one. Each channel sends nothing new until every
+       unit that it sent earlier with the new generation value has been
+       acknowledged. Acknowledgments of
        units sent before the reset are dropped. Pending completions are not
        sent.
    * - ``ch_rst_n`` alone

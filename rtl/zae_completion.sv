@@ -26,7 +26,9 @@ module zae_completion
   output logic [SLOTS*WINDOW-1:0]   window_free,
   input  logic                      ring_wr_valid,
   input  logic [1:0]                ring_wr_slot,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]               ring_wr_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // sent reports and acknowledgments
   input  logic [1:0]                sent_valid,
@@ -55,7 +57,7 @@ module zae_completion
   // so only the oldest stripe number is kept. Sent and done masks are
   // indexed by die, so that channel c only touches bits c, c+4, c+8, c+12.
   logic [ENTRIES-1:0]            entry_valid;
-  logic [3:0]                    entry_units [ENTRIES];
+  logic [OFFSET_W-1:0]           entry_end [ENTRIES];
   logic [15:0]                   entry_sent [ENTRIES];
   logic [15:0]                   entry_done [ENTRIES];
   logic [ENTRIES-1:0]            entry_sealed;
@@ -76,8 +78,7 @@ module zae_completion
   logic [6:0]                    ring_rd_ptr [SLOTS];
   logic [SLOTS-1:0]              fetch_busy;
   logic [SLOTS-1:0]              head_valid;
-  logic [3:0]                    head_op [SLOTS];
-  logic [3:0]                    head_zone [SLOTS];
+  logic [2:0]                    head_op [SLOTS];
   logic [TAG_W-1:0]              head_tag [SLOTS];
   logic [LBA_W-1:0]              head_lba [SLOTS];
   logic [OFFSET_W-1:0]           head_start [SLOTS];
@@ -112,50 +113,90 @@ module zae_completion
   end
 
   // register the reports
+  logic [CHANNELS-1:0]           ack_live;
   logic [SLOTS-1:0]              ack_zone_hit [CHANNELS];
   logic [3:0]                    ack_die [CHANNELS];
+  logic [STRIPE_W-1:0]           ack_stripe [CHANNELS];
+  logic [ENTRIES-1:0]            ack_entry [CHANNELS];
   logic [SLOTS-1:0]              sent_zone_hit [REPORTS];
   logic [3:0]                    sent_die [REPORTS];
-  logic [CHANNELS-1:0]           ack_in_valid;
-  logic [SLOTS-1:0]              ack_in_slot [CHANNELS];
-  logic [STRIPE_W-1:0]           ack_in_stripe [CHANNELS];
+  logic [STRIPE_W-1:0]           sent_stripe [REPORTS];
+  logic [ENTRIES-1:0]            sent_entry [REPORTS];
+  logic [ENTRIES-1:0]            ack_in_entry [CHANNELS];
   logic [1:0]                    ack_in_row [CHANNELS];
   logic [CHANNELS-1:0]           ack_in_fail;
-  logic [REPORTS-1:0]            sent_in_valid;
-  logic [SLOTS-1:0]              sent_in_slot [REPORTS];
-  logic [STRIPE_W-1:0]           sent_in_stripe [REPORTS];
+  logic [ENTRIES-1:0]            sent_in_entry [REPORTS];
   logic [3:0]                    sent_in_die [REPORTS];
   logic [REPORTS-1:0]            sent_in_parity;
   logic                          mark_in;
 
-  // Map the zone of every report to a bound slot and its unit to a die on
-  // the way in. An acknowledgment for a die of another channel is dropped.
+  // Return the window position that a stripe takes in one slot, as a
+  // one-hot vector, or zero when it is outside that window. The window holds
+  // the oldest stripe and the three after it. Stripe bits 19:2 are compared
+  // against the oldest stripe's and the next group's, so that no subtractor
+  // sits in this path.
+  function automatic logic [WINDOW-1:0] window_match(
+    input logic [STRIPE_W-1:0] stripe,
+    input logic [STRIPE_W-1:0] base,
+    input logic [STRIPE_W-3:0] base_next
+  );
+    logic                          wrapped;
+    logic                          in_window;
+    logic [WINDOW-1:0]             match;
+
+    wrapped   = stripe[1:0] < base[1:0];
+    in_window = wrapped ? (stripe[STRIPE_W-1:2] == base_next) : (stripe[STRIPE_W-1:2] == base[STRIPE_W-1:2]);
+
+    for (int w = 0; w < WINDOW; w++) begin
+      match[w] = in_window && (stripe[1:0] == 2'(w));
+    end
+    return match;
+  endfunction
+
+  // Map every report to a window entry on the way in. Each slot's window is
+  // compared at once, so that the zone match only gates the result. An
+  // acknowledgment for a die of another channel is dropped.
+  // The window can move on before the report is applied. That is safe
+  // because a commit only retires an entry whose units are all done, a window
+  // is rebased only when it is empty, and the entry is checked again for
+  // validity when the report is applied.
   always_comb begin
     for (int a = 0; a < CHANNELS; a++) begin
-      ack_die[a] = ack_data[32*a+4 +: 4] + ack_data[32*a+24 +: 4] + 4'd1;
+      ack_die[a]    = ack_data[32*a+4 +: 4] + ack_data[32*a+24 +: 4] + 4'd1;
+      ack_stripe[a] = ack_data[32*a+4 +: STRIPE_W];
+      ack_live[a]   = ack_valid[a] && (ack_die[a][1:0] == 2'(a));
       for (int k = 0; k < SLOTS; k++) begin
         ack_zone_hit[a][k] = slot_bound[k] && (slot_zone[k] == ack_data[32*a +: 4]);
+        ack_entry[a][WINDOW*k +: WINDOW] = {WINDOW{ack_live[a] && ack_zone_hit[a][k]}}
+                                           & window_match(ack_stripe[a], oldest_stripe[k], oldest_next[k]);
       end
     end
     for (int r = 0; r < REPORTS; r++) begin
-      sent_die[r] = sent_desc[28*r+4 +: 4] + sent_desc[28*r+24 +: 4] + 4'd1;
+      sent_die[r]    = sent_desc[28*r+4 +: 4] + sent_desc[28*r+24 +: 4] + 4'd1;
+      sent_stripe[r] = sent_desc[28*r+4 +: STRIPE_W];
       for (int k = 0; k < SLOTS; k++) begin
         sent_zone_hit[r][k] = slot_bound[k] && (slot_zone[k] == sent_desc[28*r +: 4]);
+        sent_entry[r][WINDOW*k +: WINDOW] = {WINDOW{sent_valid[r] && sent_zone_hit[r][k]}}
+                                            & window_match(sent_stripe[r], oldest_stripe[k], oldest_next[k]);
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ack_in_valid  <= '0;
-      sent_in_valid <= '0;
-      mark_in       <= 1'b0;
-    end else begin
       for (int a = 0; a < CHANNELS; a++) begin
-        ack_in_valid[a] <= ack_valid[a] && (|ack_zone_hit[a]) && (ack_die[a][1:0] == 2'(a));
+        ack_in_entry[a] <= '0;
       end
       for (int r = 0; r < REPORTS; r++) begin
-        sent_in_valid[r] <= sent_valid[r] && (|sent_zone_hit[r]);
+        sent_in_entry[r] <= '0;
+      end
+      mark_in <= 1'b0;
+    end else begin
+      for (int a = 0; a < CHANNELS; a++) begin
+        ack_in_entry[a] <= ack_entry[a];
+      end
+      for (int r = 0; r < REPORTS; r++) begin
+        sent_in_entry[r] <= sent_entry[r];
       end
       mark_in <= chrst_mark;
     end
@@ -163,51 +204,15 @@ module zae_completion
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < CHANNELS; a++) begin
-      ack_in_slot[a]   <= ack_zone_hit[a];
-      ack_in_stripe[a] <= ack_data[32*a+4 +: STRIPE_W];
-      ack_in_row[a]    <= ack_die[a][3:2];
-      ack_in_fail[a]   <= ack_data[32*a+30];
+      ack_in_row[a]  <= ack_die[a][3:2];
+      ack_in_fail[a] <= ack_data[32*a+30];
     end
     for (int r = 0; r < REPORTS; r++) begin
-      sent_in_slot[r]   <= sent_zone_hit[r];
-      sent_in_stripe[r] <= sent_desc[28*r+4 +: STRIPE_W];
       sent_in_die[r]    <= sent_die[r];
       sent_in_parity[r] <= (sent_desc[28*r+24 +: 4] == PARITY_UNIT);
     end
   end
 
-  // Return the window entry that a report names, as a one-hot vector, or
-  // zero when its stripe is not in the window of its slot. The window holds
-  // the oldest stripe and the three after it. Stripe bits 19:2 are compared
-  // against the oldest stripe's and the next group's, so that no subtractor
-  // sits in this path.
-  function automatic logic [ENTRIES-1:0] find_entry(
-    input logic                valid,
-    input logic [SLOTS-1:0]    slot,
-    input logic [STRIPE_W-1:0] stripe,
-    input logic [STRIPE_W-1:0] base,
-    input logic [STRIPE_W-3:0] base_next,
-    input logic [ENTRIES-1:0]  valid_entries
-  );
-    logic                          wrapped;
-    logic                          in_window;
-    logic [ENTRIES-1:0]            entry;
-
-    wrapped   = stripe[1:0] < base[1:0];
-    in_window = wrapped ? (stripe[STRIPE_W-1:2] == base_next) : (stripe[STRIPE_W-1:2] == base[STRIPE_W-1:2]);
-
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry[e] = valid && in_window && slot[e / WINDOW] && (stripe[1:0] == 2'(e % WINDOW)) && valid_entries[e];
-    end
-    return entry;
-  endfunction
-
-  logic [STRIPE_W-1:0]           ack_base [CHANNELS];
-  logic [STRIPE_W-1:0]           sent_base [REPORTS];
-  logic [STRIPE_W-3:0]           ack_base_next [CHANNELS];
-  logic [STRIPE_W-3:0]           sent_base_next [REPORTS];
-  logic [ENTRIES-1:0]            ack_entry [CHANNELS];
-  logic [ENTRIES-1:0]            sent_entry [REPORTS];
   logic [15:0]                   ack_set [ENTRIES];
   logic [15:0]                   fail_set [ENTRIES];
   logic [15:0]                   sent_next [ENTRIES];
@@ -217,42 +222,21 @@ module zae_completion
   logic [ENTRIES-1:0]            sealed_next;
   logic [ENTRIES-1:0]            failed_next;
 
-  always_comb begin
-    for (int a = 0; a < CHANNELS; a++) begin
-      ack_base[a]      = '0;
-      ack_base_next[a] = '0;
-      for (int k = 0; k < SLOTS; k++) begin
-        ack_base[a]      = ack_base[a] | ({STRIPE_W{ack_in_slot[a][k]}} & oldest_stripe[k]);
-        ack_base_next[a] = ack_base_next[a] | ({(STRIPE_W-2){ack_in_slot[a][k]}} & oldest_next[k]);
-      end
-      ack_entry[a] = find_entry(ack_in_valid[a], ack_in_slot[a], ack_in_stripe[a], ack_base[a], ack_base_next[a], entry_valid);
-    end
-    for (int r = 0; r < REPORTS; r++) begin
-      sent_base[r]      = '0;
-      sent_base_next[r] = '0;
-      for (int k = 0; k < SLOTS; k++) begin
-        sent_base[r]      = sent_base[r] | ({STRIPE_W{sent_in_slot[r][k]}} & oldest_stripe[k]);
-        sent_base_next[r] = sent_base_next[r] | ({(STRIPE_W-2){sent_in_slot[r][k]}} & oldest_next[k]);
-      end
-      sent_entry[r] = find_entry(sent_in_valid[r], sent_in_slot[r], sent_in_stripe[r], sent_base[r], sent_base_next[r], entry_valid);
-    end
-  end
-
   // Apply sent reports first, then acknowledgments, then a channel reset
   // mark. A report in the cycle of the mark is older than the mark.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       sealed_next[e] = entry_sealed[e];
       for (int r = 0; r < REPORTS; r++) begin
-        sealed_next[e] = sealed_next[e] | (sent_entry[r][e] & sent_in_parity[r]);
+        sealed_next[e] = sealed_next[e] | (sent_in_entry[r][e] & entry_valid[e] & sent_in_parity[r]);
       end
 
       for (int b = 0; b < 16; b++) begin
         sent_next[e][b] = entry_sent[e][b];
         for (int r = 0; r < REPORTS; r++) begin
-          sent_next[e][b] = sent_next[e][b] | (sent_entry[r][e] & (sent_in_die[r] == 4'(b)));
+          sent_next[e][b] = sent_next[e][b] | (sent_in_entry[r][e] & entry_valid[e] & (sent_in_die[r] == 4'(b)));
         end
-        ack_set[e][b]  = ack_entry[b % CHANNELS][e] & (ack_in_row[b % CHANNELS] == 2'(b / CHANNELS));
+        ack_set[e][b]  = ack_in_entry[b % CHANNELS][e] & entry_valid[e] & (ack_in_row[b % CHANNELS] == 2'(b / CHANNELS));
         fail_set[e][b] = ack_set[e][b] & ack_in_fail[b % CHANNELS];
       end
 
@@ -280,8 +264,6 @@ module zae_completion
   logic [ENTRIES-1:0]            open_hit;
   logic [ENTRIES-1:0]            commit_hit;
   logic [SLOTS-1:0]              window_empty;
-  logic [OFFSET_W-1:0]           open_start;
-  logic [3:0]                    open_units;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
@@ -294,7 +276,7 @@ module zae_completion
     for (int k = 0; k < SLOTS; k++) begin
       oldest_closed[k] = closed[WINDOW*k + 32'(oldest[k])];
       oldest_failed[k] = entry_failed[WINDOW*k + 32'(oldest[k])];
-      oldest_end[k]    = committed[k] + OFFSET_W'(entry_units[WINDOW*k + 32'(oldest[k])]);
+      oldest_end[k]    = entry_end[WINDOW*k + 32'(oldest[k])];
       window_empty[k]  = !(|entry_valid[WINDOW*k +: WINDOW]);
 
       // A failed stripe that starts where the held range ends extends it.
@@ -316,10 +298,6 @@ module zae_completion
       open_hit[e]   = open_valid && (open_slot == 2'(e / WINDOW)) && (open_stripe[1:0] == 2'(e % WINDOW));
       commit_hit[e] = commit[e / WINDOW] && (oldest[e / WINDOW] == 2'(e % WINDOW));
     end
-
-    // locate unit 0 of the opened stripe and count its units
-    open_start = OFFSET_W'({open_stripe, 4'd0}) - OFFSET_W'(open_stripe);
-    open_units = 4'(open_end - open_start);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -339,7 +317,7 @@ module zae_completion
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (open_hit[e]) begin
-          entry_units[e]  <= open_units;
+        entry_end[e]    <= open_end;
         entry_sent[e]   <= '0;
         entry_done[e]   <= '0;
         entry_sealed[e] <= 1'b0;
@@ -353,8 +331,41 @@ module zae_completion
     end
   end
 
-  // A stripe opened in an empty window is the oldest, and every offset
-  // below it is committed.
+  // Rebase a slot whose window is empty on the stripe that opens in it. The
+  // stripe number is taken at once, but the committed pointer (15 x stripe)
+  // and the next stripe group follow two cycles later to keep the multiply
+  // off the open path. Nothing reads them in between, because the slot holds
+  // no other stripe and the new one cannot close that soon.
+  logic                          rebase_valid_d1;
+  logic                          rebase_valid_d2;
+  logic [1:0]                    rebase_slot_d1;
+  logic [1:0]                    rebase_slot_d2;
+  logic [STRIPE_W-1:0]           rebase_stripe;
+  logic [OFFSET_W-1:0]           rebase_start;
+  logic [STRIPE_W-3:0]           rebase_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rebase_valid_d1 <= 1'b0;
+      rebase_valid_d2 <= 1'b0;
+    end else begin
+      rebase_valid_d1 <= open_valid && window_empty[open_slot];
+      rebase_valid_d2 <= rebase_valid_d1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (open_valid) begin
+      rebase_slot_d1 <= open_slot;
+      rebase_stripe  <= open_stripe;
+    end
+    rebase_slot_d2 <= rebase_slot_d1;
+    rebase_start   <= OFFSET_W'({rebase_stripe, 4'd0}) - OFFSET_W'(rebase_stripe);
+    rebase_next    <= rebase_stripe[STRIPE_W-1:2] + 1'b1;
+  end
+
+  // Step the oldest stripe on a commit. Bits 19:2 take the next group, which
+  // is kept ready, so that no wide incrementer sits behind the commit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < SLOTS; k++) begin
@@ -366,14 +377,23 @@ module zae_completion
       for (int k = 0; k < SLOTS; k++) begin
         if (open_valid && (open_slot == 2'(k)) && window_empty[k]) begin
           oldest_stripe[k] <= open_stripe;
-          oldest_next[k]   <= open_stripe[STRIPE_W-1:2] + 1'b1;
-          committed[k]     <= open_start;
         end else if (commit[k]) begin
-          oldest_stripe[k] <= oldest_stripe[k] + 1'b1;
-          committed[k]     <= oldest_end[k];
+          oldest_stripe[k][1:0] <= oldest[k] + 2'd1;
           if (oldest[k] == 2'd3) begin
-            oldest_next[k] <= oldest_next[k] + 1'b1;
+            oldest_stripe[k][STRIPE_W-1:2] <= oldest_next[k];
           end
+        end
+
+        if (rebase_valid_d2 && (rebase_slot_d2 == 2'(k))) begin
+          oldest_next[k] <= rebase_next;
+        end else if (commit[k] && (oldest[k] == 2'd3)) begin
+          oldest_next[k] <= oldest_next[k] + 1'b1;
+        end
+
+        if (rebase_valid_d2 && (rebase_slot_d2 == 2'(k))) begin
+          committed[k] <= rebase_start;
+        end else if (commit[k]) begin
+          committed[k] <= oldest_end[k];
         end
       end
     end
@@ -419,23 +439,62 @@ module zae_completion
   end
 
   // write and fetch ring entries
+  logic                          ring_wr_valid_d1;
+  logic                          ring_wr_valid_d2;
+  logic [1:0]                    ring_wr_slot_d1;
+  logic [1:0]                    ring_wr_slot_d2;
+  logic [48:0]                   ring_wr_entry_d1;
+  logic [63:0]                   ring_wr_word;
   logic [SLOTS-1:0]              fetch_request;
   logic [1:0]                    fetch_slot;
   logic                          fetch_en;
   logic [7:0]                    ring_wr_addr;
   logic [7:0]                    ring_rd_addr;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]                   ring_rd_data;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                          fetch_valid_d1;
   logic                          fetch_valid_d2;
+  logic                          fetch_valid_d3;
   logic [1:0]                    fetch_slot_d1;
   logic [1:0]                    fetch_slot_d2;
+  logic [1:0]                    fetch_slot_d3;
   logic [OFFSET_W-1:0]           load_start;
-  logic [6:0]                    load_units;
+  logic [OFFSET_W-1:0]           load_end;
+  logic [2:0]                    load_op;
   logic                          load_append;
+  logic [16:0]                   lba_low;
+  logic [15:0]                   lba_base_high;
+  logic [5:0]                    lba_start_high;
+  logic                          lba_append;
 
-  assign ring_wr_addr = {ring_wr_slot, ring_wr_ptr[ring_wr_slot][5:0]};
+  // Store the end offset in place of the unit count, so that a head loads
+  // without an adder. The zone is dropped because it is always the slot's
+  // own, and opcode bit 3 because only APPEND, CLOSE and FINISH reach the
+  // ring. The stored word is {op[2:0], framing, tag, end, start}.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_wr_valid_d1 <= 1'b0;
+      ring_wr_valid_d2 <= 1'b0;
+    end else begin
+      ring_wr_valid_d1 <= ring_wr_valid;
+      ring_wr_valid_d2 <= ring_wr_valid_d1;
+    end
+  end
+
+  // register the entry, then form its end offset
+  always_ff @(posedge clk) begin
+    if (ring_wr_valid) begin
+      ring_wr_slot_d1  <= ring_wr_slot;
+      ring_wr_entry_d1 <= ring_wr_entry[48:0];
+    end
+    if (ring_wr_valid_d1) begin
+      ring_wr_slot_d2 <= ring_wr_slot_d1;
+      ring_wr_word    <= {ring_wr_entry_d1[48:29],
+                          ring_wr_entry_d1[21:0] + OFFSET_W'(ring_wr_entry_d1[28:22]),
+                          ring_wr_entry_d1[21:0]};
+    end
+  end
+
+  assign ring_wr_addr = {ring_wr_slot_d2, ring_wr_ptr[ring_wr_slot_d2][5:0]};
 
   // pick the lowest slot whose head register is empty
   always_comb begin
@@ -452,9 +511,9 @@ module zae_completion
 
   zae_sram_256x32 u_ring_lo (
     .clk     (clk),
-    .wr_en   (ring_wr_valid),
+    .wr_en   (ring_wr_valid_d2),
     .wr_addr (ring_wr_addr),
-    .wr_data (ring_wr_entry[31:0]),
+    .wr_data (ring_wr_word[31:0]),
     .rd_en   (fetch_en),
     .rd_addr (ring_rd_addr),
     .rd_data (ring_rd_data[31:0])
@@ -462,9 +521,9 @@ module zae_completion
 
   zae_sram_256x32 u_ring_hi (
     .clk     (clk),
-    .wr_en   (ring_wr_valid),
+    .wr_en   (ring_wr_valid_d2),
     .wr_addr (ring_wr_addr),
-    .wr_data (ring_wr_entry[63:32]),
+    .wr_data (ring_wr_word[63:32]),
     .rd_en   (fetch_en),
     .rd_addr (ring_rd_addr),
     .rd_data (ring_rd_data[63:32])
@@ -479,13 +538,15 @@ module zae_completion
       fetch_busy     <= '0;
       fetch_valid_d1 <= 1'b0;
       fetch_valid_d2 <= 1'b0;
+      fetch_valid_d3 <= 1'b0;
       fetch_slot_d1  <= '0;
       fetch_slot_d2  <= '0;
+      fetch_slot_d3  <= '0;
       head_valid     <= '0;
       head_failed    <= '0;
     end else begin
-      if (ring_wr_valid) begin
-        ring_wr_ptr[ring_wr_slot] <= ring_wr_ptr[ring_wr_slot] + 7'd1;
+      if (ring_wr_valid_d2) begin
+        ring_wr_ptr[ring_wr_slot_d2] <= ring_wr_ptr[ring_wr_slot_d2] + 7'd1;
       end
 
       // Read the entry in one cycle, capture it in the wrapper in the next
@@ -494,6 +555,8 @@ module zae_completion
       fetch_slot_d1  <= fetch_slot;
       fetch_valid_d2 <= fetch_valid_d1;
       fetch_slot_d2  <= fetch_slot_d1;
+      fetch_valid_d3 <= fetch_valid_d2;
+      fetch_slot_d3  <= fetch_slot_d2;
       if (fetch_en) begin
         ring_rd_ptr[fetch_slot] <= ring_rd_ptr[fetch_slot] + 7'd1;
         fetch_busy[fetch_slot]  <= 1'b1;
@@ -519,21 +582,35 @@ module zae_completion
     end
   end
 
-  // split the ring entry
+  // split the stored word
   assign load_start  = ring_rd_data[21:0];
-  assign load_units  = ring_rd_data[28:22];
-  assign load_append = (ring_rd_data[49:46] == OP_APPEND);
+  assign load_end    = ring_rd_data[43:22];
+  assign load_op     = ring_rd_data[63:61];
+  assign load_append = (load_op == OP_APPEND[2:0]);
 
   always_ff @(posedge clk) begin
     if (fetch_valid_d2) begin
-      head_op[fetch_slot_d2]      <= ring_rd_data[49:46];
-      head_zone[fetch_slot_d2]    <= ring_rd_data[53:50];
-      head_tag[fetch_slot_d2]     <= ring_rd_data[44:29];
-      head_framing[fetch_slot_d2] <= ring_rd_data[45];
+      head_op[fetch_slot_d2]      <= load_op;
+      head_tag[fetch_slot_d2]     <= ring_rd_data[59:44];
+      head_framing[fetch_slot_d2] <= ring_rd_data[60];
       head_append[fetch_slot_d2]  <= load_append;
       head_start[fetch_slot_d2]   <= load_start;
-      head_end[fetch_slot_d2]     <= load_start + OFFSET_W'(load_units);
-      head_lba[fetch_slot_d2]     <= load_append ? (slot_base[fetch_slot_d2] + LBA_W'(load_start)) : '0;
+      head_end[fetch_slot_d2]     <= load_end;
+    end
+  end
+
+  // Add the base LBA in two halves, the low one as the head loads and the
+  // high one in the next cycle. A head is granted two cycles after it loads
+  // at the earliest, so head_lba is ready in time.
+  always_ff @(posedge clk) begin
+    if (fetch_valid_d2) begin
+      lba_low        <= {1'b0, slot_base[fetch_slot_d2][15:0]} + {1'b0, load_start[15:0]};
+      lba_base_high  <= slot_base[fetch_slot_d2][31:16];
+      lba_start_high <= load_start[21:16];
+      lba_append     <= load_append;
+    end
+    if (fetch_valid_d3) begin
+      head_lba[fetch_slot_d3] <= lba_append ? {lba_base_high + 16'(lba_start_high) + 16'(lba_low[16]), lba_low[15:0]} : '0;
     end
   end
 
@@ -630,8 +707,8 @@ module zae_completion
     pick_lba    = '0;
     for (int k = 0; k < SLOTS; k++) begin
       if (pick[k]) begin
-        pick_op     = head_op[k];
-        pick_zone   = head_zone[k];
+        pick_op     = {1'b0, head_op[k]};
+        pick_zone   = slot_zone[k];
         pick_status = status_q[k];
         pick_tag    = head_tag[k];
         pick_lba    = head_lba[k];
@@ -668,7 +745,9 @@ module zae_completion
   always_comb begin
     window_free = ~entry_valid;
     for (int k = 0; k < SLOTS; k++) begin
-      ring_empty[k] = !head_valid[k] && !fetch_busy[k] && (ring_wr_ptr[k] == ring_rd_ptr[k]);
+      ring_empty[k] = !head_valid[k] && !fetch_busy[k] && (ring_wr_ptr[k] == ring_rd_ptr[k])
+                      && !(ring_wr_valid_d1 && (ring_wr_slot_d1 == 2'(k)))
+                      && !(ring_wr_valid_d2 && (ring_wr_slot_d2 == 2'(k)));
       slot_idle[k]  = window_empty[k] && ring_empty[k];
     end
   end

@@ -129,10 +129,17 @@ module zae_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // Keep ch_clk high for less than the channel drive delay, so that every
+  // channel input changes while the clock is low.
   initial begin
     #(0.001);
     #(ch_phase);
-    forever #(ch_period / 2.0) ch_clk = ~ch_clk;
+    forever begin
+      #(ch_period * (1.0 - CH_CLK_HIGH_FRACTION));
+      ch_clk = 1;
+      #(ch_period * CH_CLK_HIGH_FRACTION);
+      ch_clk = 0;
+    end
   end
 
   // host port behaviour
@@ -595,6 +602,67 @@ module zae_tb;
     scenario = "";
   endtask
 
+  // close of zones whose windows have drained while another zone opens a stripe
+  task automatic zone_ops_drained_windows();
+    logic [15:0] close_tags [3];
+
+    scenario = "close after a drained window";
+    wait_idle();
+    wait_cycles(200);
+    $display("zone_ops: zones 9 to 11 at offset 15, every stripe committed");
+    for (int z = 8; z < 12; z++) host.configure(z, host.zone_base_of(z), 1000);
+    for (int z = 9; z < 12; z++) host.append(z, 15);
+    wait_idle();
+    wait_cycles(50);
+
+    // open zone 8 at stripe 0, then close the others on their stripe boundary
+    $display("zone_ops: zone 8 opens stripe 0, zones 9 to 11 close at offset 15");
+    host.append(8, 1);
+    for (int z = 9; z < 12; z++) begin
+      host.close_zone(z);
+      close_tags[z - 9] = host.last_tag;
+    end
+    wait_sent();
+
+    // check each close completes while zone 8 holds its open stripe
+    foreach (close_tags[i]) begin
+      int waited;
+      waited = 0;
+      while (!complete_cycle.exists(close_tags[i])) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 5000) stop_fail($sformatf("close of zone %0d never completed", 9 + i));
+      end
+      $display("zone_ops: close of zone %0d completed %0d cycles after it was taken",
+               9 + i, complete_cycle[close_tags[i]] - accept_cycle[close_tags[i]]);
+    end
+    host.append(9, 2);
+    host.close_zone(9);
+    close_zones(10, 2);
+    host.close_zone(8);
+    wait_idle();
+    scenario = "";
+  endtask
+
+  // two appends that fill their zones, queued behind appends still in flight
+  task automatic zone_ops_fill_back_to_back();
+    scenario = "two filling appends back to back";
+    $display("zone_ops: zone 13 filled by 5 units and zone 14 by 22 units, one after the other");
+    host.configure(12, host.zone_base_of(12), 1000);
+    host.configure(13, host.zone_base_of(13), 5);
+    host.configure(14, host.zone_base_of(14), 22);
+    for (int i = 0; i < 3; i++) host.append(12, 2);
+    host.append(13, 5);
+    host.append(14, 22);
+    host.append(13, 1);
+    host.close_zone(14);
+    host.close_zone(12);
+    wait_idle();
+    if (!unit_seen.exists(unit_key(13, 0, PARITY_UNIT))) bench_error("stripe 0 of zone 13 has no parity unit");
+    if (!unit_seen.exists(unit_key(14, 1, PARITY_UNIT))) bench_error("stripe 1 of zone 14 has no parity unit");
+    scenario = "";
+  endtask
+
   task automatic run_zone_ops();
     configure_zones(0, 5);
 
@@ -660,6 +728,8 @@ module zae_tb;
     wait_idle();
 
     zone_ops_short_close();
+    zone_ops_drained_windows();
+    zone_ops_fill_back_to_back();
   endtask
 
   task automatic wait_commands_stalled(int quiet_cycles, int limit);
@@ -706,6 +776,31 @@ module zae_tb;
     wait_idle(100000);
     if (complete_cycle[refused_tag] > complete_cycle[close_tag])
       bench_error("NO_SLOT completion came after the close behind it");
+    scenario = "";
+  endtask
+
+  // a failed stripe in every slot, then new zones in the same slots
+  task automatic errors_failed_slots();
+    scenario = "failed stripes in every slot";
+    wait_idle();
+    wait_cycles(200);
+    $display("errors: one failed unit in zones 0 to 3, each in its own slot");
+    for (int z = 0; z < 4; z++) begin
+      host.configure(z, host.zone_base_of(z) + 32'h0040_0000, 1000);
+      unit_fail[unit_key(z, 0, 0)] = 1;
+    end
+    for (int z = 0; z < 4; z++) host.append(z, 1);
+    close_zones(0, 4);
+    wait_idle();
+    wait_cycles(200);
+    for (int z = 0; z < 4; z++) unit_fail.delete(unit_key(z, 0, 0));
+
+    // the same slots and offsets must complete without a failure
+    $display("errors: zones 4 to 7 write offsets 0 to 14 in the same slots");
+    for (int z = 4; z < 8; z++) host.configure(z, host.zone_base_of(z) + 32'h0040_0000, 1000);
+    for (int z = 4; z < 8; z++) host.append(z, 15);
+    close_zones(4, 4);
+    wait_idle();
     scenario = "";
   endtask
 
@@ -782,6 +877,8 @@ module zae_tb;
     $display("errors: commands wait with %0d queued, releasing cpl_tready", host.cmd_queue.size());
     cpl_block = 0;
     wait_idle();
+
+    errors_failed_slots();
   endtask
 
   // drains queued behind a held channel (S2)
@@ -851,6 +948,46 @@ module zae_tb;
     if (latency > bound)
       bench_error($sformatf("zone %0d completion %0.1f ns after its stripe closed, limit %0.1f ns", zone, latency, bound));
   endfunction
+
+  // four zones of single-unit stripes, with the window held full and then wrapped
+  task automatic review_short_stripe_windows();
+    scenario = "short stripes in full windows";
+    wait_idle();
+    wait_cycles(200);
+    $display("review: five single-unit stripes in zones 0 to 3, parity of stripes 0 and 1 held");
+    for (int z = 0; z < 4; z++) begin
+      host.configure(z, host.zone_base_of(z) + 32'h0080_0000, 1000);
+      unit_hold[unit_key(z, 0, PARITY_UNIT)] = 1;
+      unit_hold[unit_key(z, 1, PARITY_UNIT)] = 1;
+      unit_hold[unit_key(z, 4, 0)] = 1;
+    end
+    for (int s = 0; s < 5; s++) begin
+      for (int z = 0; z < 4; z++) begin
+        host.append(z, 1);
+        host.close_zone(z);
+      end
+    end
+    for (int z = 0; z < 4; z++) wait_unit_seen(z, 3, PARITY_UNIT);
+    wait_cycles(300);
+
+    // commit stripe 0, so that stripe 4 is sent while stripe 1 is the oldest
+    $display("review: releasing the parity of stripe 0");
+    for (int z = 0; z < 4; z++) unit_hold.delete(unit_key(z, 0, PARITY_UNIT));
+    for (int z = 0; z < 4; z++) wait_unit_seen(z, 4, PARITY_UNIT);
+    wait_cycles(300);
+
+    // stripe 4 must wait for its held unit 0 once stripes 1 to 3 commit
+    $display("review: releasing the parity of stripe 1, unit 0 of stripe 4 still held");
+    for (int z = 0; z < 4; z++) unit_hold.delete(unit_key(z, 1, PARITY_UNIT));
+    wait_cycles(600);
+    for (int z = 0; z < 4; z++)
+      if (host.ring_expect[z].size() != 2)
+        bench_error($sformatf("zone %0d has %0d completions left while unit 0 of stripe 4 is held, expected 2",
+                              z, host.ring_expect[z].size()));
+    for (int z = 0; z < 4; z++) unit_hold.delete(unit_key(z, 4, 0));
+    wait_idle();
+    scenario = "";
+  endtask
 
   task automatic run_review();
     logic [15:0] first_tag;
@@ -938,6 +1075,7 @@ module zae_tb;
     wait_idle();
 
     review_drain_queue();
+    review_short_stripe_windows();
   endtask
 
   // reset runs
@@ -963,16 +1101,22 @@ module zae_tb;
     return channel_owed[0] + channel_owed[1] + channel_owed[2] + channel_owed[3];
   endfunction
 
-  // four core resets with generation 0 units unacknowledged (S3)
-  task automatic reset_core_generation_wrap();
+  // four core resets with units of one generation unacknowledged (S3)
+  task automatic reset_core_generation_wrap(int generation);
     logic [31:0] base;
     longint received;
 
-    scenario = "S3 four core resets";
+    scenario = $sformatf("S3 four core resets at generation %0d", generation);
     wait_idle();
     wait_channels_quiet();
-    if (current_gen != 0) ch_reset_pulse();
-    $display("reset_core: six generation 0 units held over four core resets");
+
+    // step the generation to the one under test
+    if (current_gen != generation) ch_reset_pulse();
+    while (current_gen != generation) begin
+      wait_cycles(20);
+      core_reset_pulse();
+    end
+    $display("reset_core: six generation %0d units held over four core resets", generation);
     base = host.zone_base_of(4);
     hold_new_acks = 1;
     host.configure(4, base, 1000);
@@ -981,12 +1125,25 @@ module zae_tb;
     for (int u = 0; u < 6; u++) wait_unit_seen(4, 0, u);
     wait_ch_cycles(20);
     hold_old_acks = 1;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 3; i++) begin
       wait_cycles(20);
       core_reset_pulse();
     end
     hold_new_acks = 0;
-    if (current_gen != 0) bench_error($sformatf("generation is %0d after four core resets, expected 0", current_gen));
+
+    // three resets on, the held generation is not in use and every channel starts at once
+    $display("reset_core: generation %0d after three resets, units on every channel", current_gen);
+    host.configure(9, host.zone_base_of(9), 1000);
+    host.append(9, 4);
+    host.close_zone(9);
+    wait_idle(20000);
+    if (owed_count() != 6) bench_error($sformatf("%0d of the six old units are unacknowledged, expected all", owed_count()));
+
+    // fourth reset brings the held generation back
+    wait_cycles(20);
+    core_reset_pulse();
+    if (current_gen != generation)
+      bench_error($sformatf("generation is %0d after four core resets, expected %0d", current_gen, generation));
     if (owed_count() != 6) bench_error($sformatf("%0d of the six old units are unacknowledged, expected all", owed_count()));
 
     // same zone and stripe again, data acknowledgments held and parity free
@@ -998,12 +1155,19 @@ module zae_tb;
     wait_cycles(1500);
     $display("reset_core: %0d units started while the old acknowledgments were held", units_received - received);
     if (units_received != received)
-      bench_error($sformatf("%0d units started while generation 0 units of an earlier reset were unacknowledged",
-                            units_received - received));
+      bench_error($sformatf("%0d units started while generation %0d units of an earlier reset were unacknowledged",
+                            units_received - received, generation));
 
-    // return the old acknowledgments late, they must close nothing
-    $display("reset_core: releasing the old acknowledgments");
+    // return the old acknowledgments late, channel 2 last, they must close nothing
+    $display("reset_core: releasing the old acknowledgments of channels 0, 1 and 3");
+    hold_old_channel[2] = 1;
     hold_old_acks = 0;
+    wait_unit_seen(4, 0, 0);
+    wait_cycles(1000);
+    if (unit_arrival.exists(unit_key(4, 0, 1)))
+      bench_error("unit 1 started on channel 2 while its old acknowledgments were held");
+    $display("reset_core: unit 0 sent on channel 1, releasing channel 2");
+    hold_old_channel[2] = 0;
     for (int u = 0; u < 6; u++) wait_unit_seen(4, 0, u);
     wait_unit_seen(4, 0, PARITY_UNIT);
     wait_cycles(800);
@@ -1052,6 +1216,42 @@ module zae_tb;
     scenario = "";
   endtask
 
+  // core reset with the whole pipeline backed up behind a stalled channel
+  task automatic reset_core_pipeline_full();
+    int low;
+    int waited;
+
+    scenario = "core reset behind a stalled channel";
+    wait_idle();
+    wait_channels_quiet();
+    $display("reset_core: channel 1 stalled until wdata_tready stays low, then a reset");
+    channel_stall[1] = 1;
+    host.configure(0, host.zone_base_of(0), 1000);
+    host.append(0, 8);
+
+    // wait for wdata_tready to stay low with data offered
+    low = 0;
+    waited = 0;
+    while (low < 50) begin
+      @(posedge core_clk);
+      waited++;
+      if (wdata_tvalid && !wdata_tready) low++;
+      else low = 0;
+      if (waited > 20000) stop_fail("wdata_tready never fell behind the stalled channel");
+    end
+    $display("reset_core: wdata_tready low since cycle %0d, %0d beats taken", core_cycle - low, beats_accepted);
+    core_reset_pulse();
+    channel_stall[1] = 0;
+
+    // the same stripes in the first cycle after the reset
+    host.configure(0, host.zone_base_of(0) + 32'h0020_0000, 1000);
+    host.append(0, 3);
+    host.close_zone(0);
+    wait_idle();
+    wait_channels_quiet();
+    scenario = "";
+  endtask
+
   task automatic run_reset_core();
     int stalled;
 
@@ -1093,6 +1293,7 @@ module zae_tb;
     ack_delay_max = 30;
     wait_idle();
     wait_channels_quiet();
+    reset_core_pipeline_full();
 
     // reset at other phases in traffic
     for (int i = 0; i < 3; i++) begin
@@ -1129,7 +1330,7 @@ module zae_tb;
     wait_idle();
     wait_channels_quiet();
 
-    reset_core_generation_wrap();
+    for (int g = 0; g < 4; g++) reset_core_generation_wrap(g);
     reset_core_then_channel();
   endtask
 

@@ -32,6 +32,11 @@ module zae_tb_channel
 
   longint cycle = 0;
   bit in_reset = 0;
+
+  // outputs as registered, before the drive delay
+  logic tready_q = 0;
+  logic ack_tvalid_q = 0;
+  logic [31:0] ack_tdata_q = 0;
   logic [31:0] ack_word;
   bit offering = 0;
 
@@ -41,6 +46,8 @@ module zae_tb_channel
   int unit_beat;
   int unit_epoch;
   int unit_reset_count;
+  int offer_reset_count;
+  bit unit_stale;
   bit unit_known;
   bit unit_parity;
   logic [31:0] unit_lba_now;
@@ -68,7 +75,7 @@ module zae_tb_channel
     if (unit_hold.exists(key)) return 1;
     if (entry.epoch == core_reset_count && unit_hold_current.exists(key)) return 1;
     if (entry.epoch == core_reset_count) return hold_new_acks;
-    return hold_old_acks;
+    return hold_old_acks || hold_old_channel[CHANNEL];
   endfunction
 
   // fail what a channel reset cuts or leaves unacknowledged
@@ -97,13 +104,21 @@ module zae_tb_channel
     in_unit = 1;
     unit_beat = 0;
     unit_reset_count = core_reset_count;
+    unit_stale = 0;
     unit_parity = (unit == PARITY_UNIT);
     unit_known = 1;
     fold = 0;
 
     // check generation
+    // A first beat offered before a core reset cannot be withdrawn, so it can
+    // still be taken after the reset with the old generation.
     if (gen == current_gen) unit_epoch = core_reset_count;
     else if (core_reset_active && gen == previous_gen) unit_epoch = -1;
+    else if (offer_reset_count != core_reset_count && gen == previous_gen) begin
+      unit_epoch = -1;
+      unit_reset_count = offer_reset_count;
+      unit_stale = 1;
+    end
     else begin
       bench_error($sformatf("ch%0d: unit %s has generation %0d, expected %0d",
                             CHANNEL, describe(unit_descriptor), gen, current_gen));
@@ -112,13 +127,13 @@ module zae_tb_channel
 
     // check no unit of this generation is still owed from before a core reset
     foreach (owed[i]) begin
-      if (owed[i].descriptor[29:28] == gen && owed[i].epoch != unit_epoch)
+      if (unit_epoch >= 0 && owed[i].descriptor[29:28] == gen && owed[i].epoch != unit_epoch)
         bench_error($sformatf("ch%0d: unit %s started while %s of an earlier reset is unacknowledged",
                               CHANNEL, describe(unit_descriptor), describe(owed[i].descriptor)));
     end
 
     // an acknowledgment offered but not yet taken is still owed
-    if (offering && !offered_stray && offered.descriptor[29:28] == gen && offered.epoch != unit_epoch)
+    if (unit_epoch >= 0 && offering && !offered_stray && offered.descriptor[29:28] == gen && offered.epoch != unit_epoch)
       bench_error($sformatf("ch%0d: unit %s started while %s of an earlier reset is offered and not taken",
                             CHANNEL, describe(unit_descriptor), describe(offered.descriptor)));
 
@@ -127,8 +142,9 @@ module zae_tb_channel
       bench_error($sformatf("ch%0d: unit %s belongs on channel %0d (die %0d)",
                             CHANNEL, describe(unit_descriptor), unit_channel(stripe, unit), unit_die(stripe, unit)));
 
-    // find what was appended
-    if (unit_parity) begin
+    // find what was appended, which a core reset has cleared for a stale unit
+    if (unit_stale) unit_known = 0;
+    else if (unit_parity) begin
       parity_lba.delete();
       for (int u = 0; u < DATA_UNITS; u++) begin
         key = unit_key(zone, stripe, u);
@@ -173,6 +189,9 @@ module zae_tb_channel
       if (tuser[29:0] != unit_descriptor)
         bench_error($sformatf("ch%0d: descriptor changed from %s to %s at beat %0d",
                               CHANNEL, describe(unit_descriptor), describe(tuser[29:0]), unit_beat));
+      if (unit_stale && !tuser[30])
+        bench_error($sformatf("ch%0d: %s offered before a core reset goes on past its first beat",
+                              CHANNEL, describe(unit_descriptor)));
     end
     channel_beat[CHANNEL] = unit_beat;
     channel_busy[CHANNEL] = 1;
@@ -271,10 +290,10 @@ module zae_tb_channel
         channel_busy[CHANNEL] = 0;
         channel_owed[CHANNEL] = 0;
       end
-      tready <= 0;
+      tready_q <= 0;
       offering = 0;
-      ack_tvalid <= 0;
-      ack_tdata <= 0;
+      ack_tvalid_q <= 0;
+      ack_tdata_q <= 0;
       last_offered = 0;
     end else begin
       in_reset = 0;
@@ -288,29 +307,45 @@ module zae_tb_channel
           bench_error($sformatf("ch%0d: beat changed while stalled", CHANNEL));
       end
 
-      if (tvalid && tready) take_beat();
-      last_offered = tvalid && !tready;
+      if (tvalid && !last_offered) offer_reset_count = core_reset_count;
+      if (tvalid && tready_q) take_beat();
+      last_offered = tvalid && !tready_q;
       last_data = tdata;
       last_user = tuser;
       last_last = tlast;
 
       // acknowledgments
-      if (ack_tvalid && ack_tready) begin
+      if (ack_tvalid_q && ack_tready) begin
         take_ack();
         offering = 0;
       end
       if (!offering) begin
         offering = next_ack(ack_word);
-        ack_tvalid <= offering;
-        ack_tdata <= ack_word;
+        ack_tvalid_q <= offering;
+        ack_tdata_q <= ack_word;
       end
       channel_owed[CHANNEL] = owed.size() + (offering ? 1 : 0);
 
       // ready for the next beat
-      if (channel_stall[CHANNEL]) tready <= 0;
-      else if (channel_ready_percent >= 100) tready <= 1;
-      else tready <= random_percent(channel_ready_percent);
+      if (channel_stall[CHANNEL]) tready_q <= 0;
+      else if (channel_ready_percent >= 100) tready_q <= 1;
+      else tready_q <= random_percent(channel_ready_percent);
     end
+  end
+
+  // Drive the outputs at the end of the east input budget, later than the
+  // falling edge of ch_clk. A reset clears them at once.
+  always @(posedge ch_clk) begin
+    #(CHANNEL_DRIVE_DELAY);
+    tready <= tready_q && ch_rst_n;
+    ack_tvalid <= ack_tvalid_q && ch_rst_n;
+    ack_tdata <= ack_tdata_q;
+  end
+
+  always @(negedge ch_rst_n) begin
+    tready <= 0;
+    ack_tvalid <= 0;
+    ack_tdata <= 0;
   end
 
 endmodule

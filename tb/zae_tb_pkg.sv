@@ -12,6 +12,10 @@ package zae_tb_pkg;
   localparam int PARITY_UNIT = 15;
   localparam int MAX_ERRORS = 20;
 
+  // channel drive delay after the rising edge, and ch_clk high time
+  localparam realtime CHANNEL_DRIVE_DELAY = 5.5;
+  localparam real CH_CLK_HIGH_FRACTION = 0.45;
+
   // errors
   int unsigned error_count = 0;
 
@@ -103,6 +107,7 @@ package zae_tb_pkg;
   bit unit_hold_current [unit_key_t];
   bit hold_every_ack = 0;
   bit hold_old_acks = 0;
+  bit hold_old_channel [4] = '{0, 0, 0, 0};
   bit hold_new_acks = 0;
   bit channel_stall [4] = '{0, 0, 0, 0};
   int channel_ready_percent = 100;
