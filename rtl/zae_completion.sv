@@ -840,9 +840,11 @@ module zae_completion
     end
   end
 
+  // Check the bound only outside reset, since the watch registers start
+  // from whatever state they power up in.
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
-      assert ((watch_valid[k] !== 1'b1) || (watch_age[k] < 3'(CLOSE_BUDGET)))
+      assert ((rst_n !== 1'b1) || (watch_valid[k] !== 1'b1) || (watch_age[k] < 3'(CLOSE_BUDGET)))
         else $error("zae_completion: stripe close to completion over budget");
     end
   end

@@ -1,0 +1,63 @@
+# Langen-ZAE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+SIGNOFF_CONFIG := signoff/zae.toml
+VERILATOR_THREADS ?= 4
+RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+               $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+.PHONY: help rtl model cases bench fifo xprop function ci signoff clean
+
+help:
+	@echo "make rtl       lint the RTL and build the testbench"
+	@echo "make model     run the Murphi protocol models (outside CI)"
+	@echo "make cases     regenerate tests/cases from the reference model"
+	@echo "make bench     signoff lock, design and bench checks"
+	@echo "make function  bench with mutants, the FIFO test and the four-state test"
+	@echo "make synth, floorplan, place, place-ci   the flow stages"
+	@echo "make ci        what CI runs"
+	@echo "make signoff   the whole sign-off run"
+
+# lint and build the RTL
+rtl:
+	mkdir -p build/rtl
+	verilator --lint-only -Wno-fatal --timing -Wno-MULTITOP --top-module zae $(RTL_FILES) \
+	    tb/models/sky130_fd_sc_hd__sdlclkp_1.v $(SRAM_MODELS) 2>&1 | tee build/rtl/lint.log
+	yosys -q -l build/rtl/read.log -p "read_slang $(RTL_FILES); hierarchy -top zae; stat" >/dev/null
+	@echo "rtl: lint and elaboration done, see build/rtl"
+
+# protocol models
+model:
+	formal/run_models.sh
+
+# directed cases from the reference model
+cases:
+	python3 model/zae_model.py --selftest
+	python3 model/gen_cases.py
+
+# function checks of the sign-off tool
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function: views
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	tests/run_fifo.sh
+	tests/run_xprop.sh
+
+# continuous integration
+ci: function place-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+	python3 scripts/check_floorplan.py --odb $(PLACED_ODB)
+	@echo "ci: all steps passed"
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+clean:
+	rm -rf build/rtl build/signoff
+
+include flow/flow.mk

@@ -1,0 +1,57 @@
+# Langen-ZAE flow targets
+
+NUM_CORES    ?= 4
+ORFS_WORK    ?= $(CURDIR)/build/flow
+ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/zae/base
+ORFS_LOGS    := $(ORFS_WORK)/logs/sky130hd/zae/base
+ORFS_CONFIG  := $(CURDIR)/flow/config.mk
+ORFS_CI      := $(ORFS_WORK)/results/sky130hd/zae/ci
+PLACED_ODB   ?= $(ORFS_CI)/3_3_ci_legalized.odb
+ORFS_MAKE     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ORFS_CONFIG) \
+                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
+
+ORFS_RTL         = design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ORFS_SYNTH_IN    = $(ORFS_RTL) flow/config.mk flow/zae.sdc flow/grade.tcl $(ORFS_WORK)/views.done
+ORFS_FLOORPLAN_IN = flow/hooks/pins.tcl flow/hooks/scan.tcl flow/hooks/macros.tcl flow/hooks/tapcell.tcl \
+                    flow/hooks/pdn.tcl flow/pins/west.txt flow/pins/east.txt
+ORFS_PLACE_IN    = flow/hooks/dout1_buffers.tcl flow/hooks/place.tcl
+
+.PHONY: views synth floorplan place place-ci check-floorplan
+
+views: $(ORFS_WORK)/views.done
+
+$(ORFS_WORK)/views.done: scripts/make_views.py
+	python3 scripts/make_views.py
+	@mkdir -p $(@D)
+	touch $@
+
+synth: $(ORFS_RESULTS)/1_synth.odb
+
+$(ORFS_RESULTS)/1_synth.odb: $(ORFS_SYNTH_IN)
+	$(ORFS_MAKE) clean_synth
+	$(ORFS_MAKE) synth
+
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb $(ORFS_FLOORPLAN_IN)
+	$(ORFS_MAKE) do-floorplan
+
+place: $(ORFS_RESULTS)/3_place.odb
+
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_PLACE_IN)
+	$(ORFS_MAKE) do-place
+
+# CI builds its own variant through global placement, without timing-driven placement to save
+# about ten minutes, then holds it to its constraints and the floorplan
+ORFS_CI_MAKE = $(ORFS_MAKE) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0
+
+place-ci: $(ORFS_WORK)/views.done
+	$(ORFS_CI_MAKE) clean_synth
+	$(ORFS_CI_MAKE) synth
+	$(ORFS_CI_MAKE) do-floorplan
+	$(ORFS_CI_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_CI_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/hooks/ci_checks.tcl RUN_LOG_NAME_STEM=3_3_ci_checks
+	python3 scripts/check_floorplan.py --odb $(PLACED_ODB)
+
+check-floorplan: $(ORFS_RESULTS)/3_place.odb
+	python3 scripts/check_floorplan.py --odb $<
