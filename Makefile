@@ -7,8 +7,6 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/zae.toml
 VERILATOR_THREADS ?= 4
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
-SRAM_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
-               $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 .PHONY: help rtl model cases bench fifo xprop function ci signoff clean
 
@@ -25,9 +23,8 @@ help:
 # lint and build the RTL
 rtl:
 	mkdir -p build/rtl
-	verilator --lint-only -Wno-fatal --timing -Wno-MULTITOP --top-module zae $(RTL_FILES) \
-	    tb/models/sky130_fd_sc_hd__sdlclkp_1.v $(SRAM_MODELS) 2>&1 | tee build/rtl/lint.log
-	yosys -q -l build/rtl/read.log -p "read_slang $(RTL_FILES); hierarchy -top zae; stat" >/dev/null
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --timing --top-module zae $(RTL_FILES) tb/models/*.v 2>&1 | tee build/rtl/lint.log
+	yosys -q -l build/rtl/read.log -p "read_verilog -lib tb/models/*.v; read_slang $(RTL_FILES); hierarchy -top zae; stat" >/dev/null
 	@echo "rtl: lint and elaboration done, see build/rtl"
 
 # protocol models

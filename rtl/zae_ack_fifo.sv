@@ -47,7 +47,10 @@ module zae_ack_fifo (
   pointer_t read_gray;
   pointer_t read_seen_gray;
   pointer_t read_seen;
-  logic     full;
+  pointer_t full_pointer;
+  logic     full_now;
+  logic     full_after;
+  logic     ready;
   logic     keep;
 
   zae_sync #(
@@ -59,12 +62,27 @@ module zae_ack_fifo (
     .q     (read_seen_gray)
   );
 
-  assign read_seen  = from_gray(read_seen_gray);
-  assign full       = write_pointer == {~read_seen[PW-1], read_seen[PW-2:0]};
-  assign ack_tready = !write_hold && !full;
+  assign read_seen    = from_gray(read_seen_gray);
+  assign full_pointer = {~read_seen[PW-1], read_seen[PW-2:0]};
+  assign full_now     = write_pointer == full_pointer;
+  assign full_after   = write_pointer + 1'b1 == full_pointer;
+  assign ack_tready   = ready;
 
-  // Drop acknowledgments of an earlier generation after accepting them
-  assign keep = ack_tvalid && ack_tready && ack_tdata[29:28] == generation;
+  // Drop acknowledgments of an earlier generation after accepting them. The
+  // one accepted in the first cycle of a hold is dropped too, since a hold
+  // only starts with a reset that discards it anyway.
+  assign keep = ack_tvalid && ready && !write_hold && ack_tdata[29:28] == generation;
+
+  // Register the ready output as if this cycle wrote an entry, so that no
+  // port reaches it. The fourth entry then only takes a write that directly
+  // follows the third, which slows a long burst of acknowledgments slightly.
+  always_ff @(posedge ch_clk or negedge ch_rst_n) begin
+    if (!ch_rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= !write_hold && !full_now && !full_after;
+    end
+  end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        entry_clk;

@@ -842,11 +842,13 @@ module zae_completion
 
   // Check the bound only outside reset, since the watch registers start
   // from whatever state they power up in.
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
       assert ((rst_n !== 1'b1) || (watch_valid[k] !== 1'b1) || (watch_age[k] < 3'(CLOSE_BUDGET)))
         else $error("zae_completion: stripe close to completion over budget");
     end
   end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -165,24 +165,32 @@ module zae_stage_fifo #(
   pointer_t           read_pointer;
   pointer_t           write_seen_gray;
   pointer_t           write_seen;
+  logic [SW-1:0]      read_slot;
   logic               read_half;
   logic               empty;
   logic [ENTRY_W-1:0] head;
   logic [127:0]       beat_data;
-  logic               beat_first;
-  logic               beat_last;
   logic [31:0]        beat_user;
   logic               beat_present;
   logic               take;
-  logic               stray;
   logic               load_beat;
-  logic               load_abort;
   logic               pop;
   logic               in_unit;
   logic               out_valid;
   logic [127:0]       out_data;
   logic               out_last;
   logic [31:0]        out_user;
+
+  // Keep these nets through synthesis, which would otherwise merge ch_tready
+  // into the head mux logic. Each depends on registers and the head mux
+  // only, so ch_tready, which arrives late in the cycle, meets them in the
+  // last gate before the output register and the pointers.
+  (* keep *) logic         beat_first;
+  (* keep *) logic         beat_last;
+  (* keep *) logic         stray;
+  (* keep *) logic         can_load;
+  (* keep *) logic         can_abort;
+  (* keep *) logic [127:0] load_data;
 
   zae_sync #(
     .WIDTH       (PW),
@@ -194,33 +202,38 @@ module zae_stage_fifo #(
     .q     (write_seen_gray)
   );
 
+  // Compare the pointers as Gray codes, which needs no conversion. The head
+  // entry is chosen by read_slot, a register kept in step with read_pointer.
   assign write_seen   = from_gray(write_seen_gray);
-  assign empty        = read_pointer == write_seen;
-  assign head         = entry[slot_of(read_pointer)];
+  assign empty        = read_gray == write_seen_gray;
+  assign head         = entry[read_slot];
   assign beat_data    = read_half ? head[255:128] : head[127:0];
   assign beat_first   = !read_half && head[USER_LO+31];
   assign beat_last    = read_half && head[LAST];
   assign beat_user    = {beat_first, 1'b0, generation, head[USER_LO+27:USER_LO]};
   assign beat_present = !read_flush && !empty;
-  assign take         = !out_valid || ch_tready;
 
   // Drop any beat that arrives outside a unit
-  assign stray      = beat_present && !in_unit && !beat_first;
-  assign load_beat  = take && beat_present && (in_unit || (beat_first && start_ok));
-  assign load_abort = take && in_unit && core_reset;
-  assign pop        = load_beat || stray;
-  assign unit_sent  = load_beat && beat_last;
+  assign stray     = beat_present && !in_unit && !beat_first;
+  assign can_load  = beat_present && (in_unit || (beat_first && start_ok));
+  assign can_abort = in_unit && core_reset;
+  assign load_data = can_abort ? '0 : beat_data;
+  assign take      = !out_valid || ch_tready;
+  assign load_beat = take && can_load;
+  assign pop       = load_beat || stray;
 
   always_ff @(posedge ch_clk) begin
     if (read_flush) begin
       read_pointer <= write_seen;
       read_gray    <= write_seen_gray;
+      read_slot    <= slot_of(write_seen);
       read_half    <= 1'b0;
     end else if (pop) begin
       read_half <= !read_half;
       if (read_half) begin
         read_pointer <= next_pointer(read_pointer);
         read_gray    <= to_gray(next_pointer(read_pointer));
+        read_slot    <= (read_slot == SW'(DEPTH - 1)) ? '0 : read_slot + 1'b1;
       end
     end
   end
@@ -233,26 +246,35 @@ module zae_stage_fifo #(
       out_last  <= 1'b0;
       out_user  <= '0;
       in_unit   <= 1'b0;
-    end else if (load_abort) begin
-      out_valid <= 1'b1;
-      out_last  <= 1'b1;
-      out_user  <= {2'b01, out_user[29:0]};
-      in_unit   <= 1'b0;
-    end else if (load_beat) begin
-      out_valid <= 1'b1;
-      out_last  <= beat_last;
-      out_user  <= beat_user;
-      in_unit   <= !beat_last;
-    end else if (ch_tready) begin
-      out_valid <= 1'b0;
+    end else if (take) begin
+      if (can_abort) begin
+        out_valid <= 1'b1;
+        out_last  <= 1'b1;
+        out_user  <= {2'b01, out_user[29:0]};
+        in_unit   <= 1'b0;
+      end else if (can_load) begin
+        out_valid <= 1'b1;
+        out_last  <= beat_last;
+        out_user  <= beat_user;
+        in_unit   <= !beat_last;
+      end else begin
+        out_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge ch_clk) begin
-    if (load_abort) begin
-      out_data <= '0;
-    end else if (load_beat) begin
-      out_data <= beat_data;
+    if (take && (can_abort || can_load)) begin
+      out_data <= load_data;
+    end
+  end
+
+  // Report each unit sent a cycle late, from a register next to the port
+  always_ff @(posedge ch_clk or negedge ch_rst_n) begin
+    if (!ch_rst_n) begin
+      unit_sent <= 1'b0;
+    end else begin
+      unit_sent <= load_beat && beat_last;
     end
   end
 

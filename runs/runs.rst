@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per run of the flow. Slack is setup slack at the slow corner (ss,
+1.60 V, 100 C, 5% OCV and 4% aging late, 0.40/0.45 ns uncertainty) with ideal
+clocks and placement parasitics unless the row says otherwise. Hold is not
+judged before the clock tree, and no run has reached detailed routing, so
+the DRC column is empty. Utilization follows the plan's definition (cell and
+macro area over the core area).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - core_clk WNS (ns)
+     - ch_clk WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - s1
+     - Yosys synthesis, typical library
+     - not timed
+     - not timed
+     -
+     -
+     -
+     -
+     - 37,601 synthesized
+     -
+   * - p1
+     - placement
+     - -3.180
+     - -4.197
+     - -329.4
+     - not judged
+     - estimate only
+     -
+     - 41,283 synthesized
+     - 51% (flow's figure)
+   * - p2
+     - placement
+     - +0.415
+     - -0.970
+     - -27.3
+     - not judged
+     - estimate only
+     -
+     - 37,890 synthesized
+     -
+   * - p3
+     - placement, then global-route estimate
+     - +1.275 (global route +0.870)
+     - +1.659 (global route +1.513)
+     - 0
+     - not judged
+     - 0
+     -
+     - 45,771 placed
+     - 49.4%
+
+Records: ``p1_p3_first_placement.rst``.
