@@ -211,6 +211,13 @@ committed pointer of a slot moves to the end of the oldest stripe in the
 window once that stripe has closed, in stripe order only, and the entry is
 freed for stripe ``s + 4``.
 
+The sent and done masks are indexed by die rather than by unit position, so
+each acknowledgment FIFO can only touch the four bits of its own channel's
+dies, which keeps the four-a-cycle update shallow. Each window entry also
+stores its stripe's end offset, and the ring stores each entry's end offset,
+so that committing a stripe and loading a ring head select a value instead of
+adding one.
+
 Each slot keeps the head of its ring region in a register. The head leaves
 when the committed pointer has passed the end of its append. Slots with a
 releasable head, and the queue of completions that need no slot, are served
@@ -433,8 +440,10 @@ Sizes and margins
        parity 5k, tracker 4k, dispatch 3.5k, intake and mapper 2.5k, tree,
        ``dout1`` buffers and repair 3.5k
    * - ``STAGE_DEPTH``
-     - legal 4 to 12
-     - Set at the first synthesis to come nearest 35,000 placed cells
+     - legal 4 to 12, set to 4
+     - Set at the first synthesis to come nearest 35,000 placed cells. The
+       flow synthesizes 37,890 cells at depth 4, 44,232 at 8 and 54,833 at
+       12, so 4 is the nearest
    * - Sustained intake, two zones
      - at least 995 beats per 1000 cycles
      - See Throughput and latency
