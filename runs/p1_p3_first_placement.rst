@@ -80,6 +80,46 @@ The worst paths left in p3 are a 22-bit select in the mapper
 ``open_end_now``) and ``ch3_tready`` into the enable of the channel output
 register.
 
+p4
+--
+
+p4 repeats p3 from a clean build on the committed RTL, with the channel-side
+changes (registered unit-sent and acknowledgment events, a registered head
+slot, a registered ``chN_ack_tready``) that p3 had only in part. The flow took
+19 min 26 s on 8 threads from synthesis to detailed placement.
+
+.. image:: p4_placed.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p3
+     - p4
+   * - core_clk WNS, slow
+     - +1.275
+     - +1.173
+   * - ch_clk WNS, slow
+     - +1.659
+     - +1.654
+   * - TNS
+     - 0
+     - 0
+   * - Synthesized cells
+     - 37,890
+     - 38,143
+   * - Placed cells
+     - 45,771
+     - 45,967
+   * - Utilization, plan's definition
+     - 49.4%
+     - 49.4%
+
+The worst paths are the same kind as in p3: the mapper's stripe end select
+(``u_mapper/open_end_now``, +1.17 ns) and the channel output register
+(``u_stage0/ch_tuser``, +1.65 ns). ``scripts/check_floorplan.py`` passes on
+p4. The global-route estimate was not repeated for p4.
+
 Open
 ----
 

@@ -62,4 +62,15 @@ macro area over the core area).
      - 45,771 placed
      - 49.4%
 
-Records: ``p1_p3_first_placement.rst``.
+   * - p4
+     - placement
+     - +1.173
+     - +1.654
+     - 0
+     - not judged
+     - not run
+     -
+     - 38,143 synthesized, 45,967 placed
+     - 49.4%
+
+Records: ``p1_p3_first_placement.rst`` (p1 to p4).

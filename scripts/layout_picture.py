@@ -31,7 +31,8 @@ OTHER = "#c7c7c7"
 MACRO = "#303030"
 
 # Dump the instance boxes with OpenROAD
-boxes = os.path.splitext(args.png)[0] + ".boxes"
+os.makedirs("build", exist_ok=True)
+boxes = os.path.join("build", os.path.basename(os.path.splitext(args.png)[0]) + ".boxes")
 print(f"layout_picture: reading {args.odb}")
 environment = dict(os.environ, PICTURE_ODB=args.odb, PICTURE_BOXES=boxes)
 subprocess.run(["openroad", "-no_init", "-exit", "scripts/dump_boxes.tcl"],
