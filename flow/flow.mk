@@ -16,29 +16,41 @@ ORFS_FLOORPLAN_IN = flow/hooks/pins.tcl flow/hooks/scan.tcl flow/hooks/macros.tc
                     flow/hooks/pdn.tcl flow/pins/west.txt flow/pins/east.txt
 ORFS_PLACE_IN    = flow/hooks/dout1_buffers.tcl flow/hooks/place.tcl
 
+# Stamp each stage's inputs by content
+# make compares dates, and a fresh checkout gives every file a new date. The
+# stamps are rewritten only when the content changes, so a kept build folder
+# repeats only the stages whose inputs really changed.
+ORFS_STAMPS := $(ORFS_WORK)/stamps
+ifeq ($(filter help clean,$(MAKECMDGOALS)),)
+ZAE_STAMP_LOG := $(shell python3 scripts/stamp.py $(ORFS_STAMPS)/views.sha scripts/make_views.py; \
+  python3 scripts/stamp.py $(ORFS_STAMPS)/synth.sha $(filter-out $(ORFS_WORK)/views.done,$(ORFS_SYNTH_IN)); \
+  python3 scripts/stamp.py $(ORFS_STAMPS)/floorplan.sha $(ORFS_FLOORPLAN_IN); \
+  python3 scripts/stamp.py $(ORFS_STAMPS)/place.sha $(ORFS_PLACE_IN))
+endif
+
 .PHONY: views synth floorplan place place-ci check-floorplan
 
 views: $(ORFS_WORK)/views.done
 
-$(ORFS_WORK)/views.done: scripts/make_views.py
+$(ORFS_WORK)/views.done: $(ORFS_STAMPS)/views.sha
 	python3 scripts/make_views.py
 	@mkdir -p $(@D)
 	touch $@
 
 synth: $(ORFS_RESULTS)/1_synth.odb
 
-$(ORFS_RESULTS)/1_synth.odb: $(ORFS_SYNTH_IN)
+$(ORFS_RESULTS)/1_synth.odb: $(ORFS_STAMPS)/synth.sha $(ORFS_WORK)/views.done
 	$(ORFS_MAKE) clean_synth
 	$(ORFS_MAKE) synth
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
-$(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb $(ORFS_FLOORPLAN_IN)
+$(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb $(ORFS_STAMPS)/floorplan.sha
 	$(ORFS_MAKE) do-floorplan
 
 place: $(ORFS_RESULTS)/3_place.odb
 
-$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_PLACE_IN)
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_STAMPS)/place.sha
 	$(ORFS_MAKE) do-place
 
 # CI builds its own variant through global placement, without timing-driven placement to save
