@@ -73,4 +73,15 @@ macro area over the core area).
      - 38,143 synthesized, 45,967 placed
      - 49.4%
 
-Records: ``p1_p3_first_placement.rst`` (p1 to p4).
+   * - p5
+     - stock clock tree, then global route (exploratory)
+     - -5.50 (global route, propagated clocks)
+     - see record
+     - -352.1
+     - 2,907 hold buffers inserted
+     - 0
+     -
+     - 45,967 before the tree
+     - not measured
+
+Records: ``p1_p3_first_placement.rst`` (p1 to p4), ``p5_stock_tree.rst``.
