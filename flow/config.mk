@@ -85,3 +85,8 @@ export PRE_DETAIL_PLACE_TCL  = $(ZAE_FLOW_DIR)/hooks/place.tcl
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
+
+# Clock tree: the flow's own repair runs before the constraints follow the
+# tree, so it is skipped and done again in the post-tree hook
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ZAE_FLOW_DIR)/hooks/post_cts.tcl

@@ -1,6 +1,7 @@
 Stock clock tree on p4
 ======================
 
+
 This run took the p4 placement through the flow's stock clock tree builder,
 its post-tree repair and global routing, with none of the plan's trunk work,
 to see which classes of violation the first full pass must deal with. It is
@@ -45,5 +46,49 @@ Diagnosis:
 - Gated branches (staging FIFO entries) are balanced poorly by the stock
   builder, which shows in the skew against the clock gate pins.
 
+p6: constraints after the tree
+------------------------------
+
+p6 repeats p5 with ``SKIP_CTS_REPAIR_TIMING`` and a post-tree hook
+(``flow/hooks/post_cts.tcl``) that sets ``clock_tree_built``, reads
+``flow/zae.sdc`` again, propagates the clocks and then repairs setup and hold.
+The figures below come from the flow's reports and from an OpenSTA session on
+``5_1_grt.odb`` with global-route parasitics (slow corner, flow constraints,
+so ``scan_en`` and ``test_mode`` are free).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - p5
+     - p6
+   * - core_clk setup WNS, register paths
+     - -5.50 (ports)
+     - -1.81
+   * - ch_clk setup WNS
+     - not separated
+     - +1.14
+   * - Worst slack with recovery, flow report
+     - -5.50
+     - -7.01
+   * - TNS, flow report
+     - -352.1
+     - -3,009.2
+   * - Hold after repair
+     - not judged
+     - met (2,363 buffers)
+   * - core_clk worst source latency
+     - 10.23
+     - 10.40
+
+The worst core paths in p6 end at the ``SCE`` pins of the staging FIFO clock
+gates, from ``scan_en``, which only shift mode times (at 40 ns). Sign-off's
+``func`` mode holds ``scan_en`` at 0, so these paths will not count there.
+Recovery at the ``RESET_B`` pins (down to -7.0 ns) and the 10.4 ns insertion
+are what remain, and TNS grew because every port budget now counts from the
+tree's real arrival.
+
 These are the work items of the first full pass, together with scan
-stitching. Hold, routing, IR drop and the decks were not run.
+stitching: the plan's trunk, a buffered reset distribution, and port budgets
+against the trunk's arrival. Detailed routing, IR drop and the decks were not
+run.

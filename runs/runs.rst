@@ -84,4 +84,16 @@ macro area over the core area).
      - 45,967 before the tree
      - not measured
 
-Records: ``p1_p3_first_placement.rst`` (p1 to p4), ``p5_stock_tree.rst``.
+   * - p6
+     - stock clock tree with the constraints read again after it, then global route (exploratory)
+     - -1.81 (global route, propagated; register paths; -7.01 with recovery)
+     - +1.14
+     - -3,009.8
+     - 2,363 hold buffers, hold met after repair
+     - 0
+     -
+     - 45,967 before the tree
+     - not measured
+
+Records: ``p1_p3_first_placement.rst`` (p1 to p4), ``p5_stock_tree.rst`` (p5
+and p6).
