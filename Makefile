@@ -16,7 +16,8 @@ help:
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make bench     signoff lock, design and bench checks"
 	@echo "make function  bench with mutants, the FIFO test and the four-state test"
-	@echo "make synth, floorplan, place, place-ci   the flow stages"
+	@echo "make synth, floorplan, place, cts, grt, route, final, gds   the flow stages"
+	@echo "make place-ci  the CI placement variant"
 	@echo "make ci        what CI runs"
 	@echo "make signoff   the whole sign-off run"
 
@@ -51,8 +52,15 @@ ci: function place-ci
 	python3 scripts/check_floorplan.py --odb $(PLACED_ODB)
 	@echo "ci: all steps passed"
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# Build the block to GDS, run the sign-off and then the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any did.
+signoff: layout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	scripts/own_checks.sh $(ORFS_RESULTS)/6_final.odb build/signoff/full || status=1; \
+	tests/run_scan_shift.sh $(ORFS_RESULTS)/6_final.v $(ORFS_WORK)/reports/sky130hd/zae/base/scan_chains.txt || status=1; \
+	tests/run_xprop.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/rtl build/signoff

@@ -78,7 +78,7 @@ export PDN_TCL             = $(ZAE_FLOW_DIR)/hooks/pdn.tcl
 # Name the port buffer, since buffer_ports otherwise took clkdlybuf4s15_1 (0.7 ns) for 591 ports.
 export PLACE_DENSITY        = 0.55
 export BUFFER_PORTS_ARGS    = -buffer_cell sky130_fd_sc_hd__buf_4
-export POST_GLOBAL_PLACE_TCL = $(ZAE_FLOW_DIR)/hooks/dout1_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(ZAE_FLOW_DIR)/hooks/global_place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(ZAE_FLOW_DIR)/hooks/place.tcl
 
 # Routing layers: signals on met1 to met4, met5 is left to power and clock trunks
@@ -86,7 +86,20 @@ export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
-# Clock tree: the flow's own repair runs before the constraints follow the
-# tree, so it is skipped and done again in the post-tree hook
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(ZAE_FLOW_DIR)/hooks/post_cts.tcl
+# Clock tree: flow/cts.tcl replaces the flow's tree step. It builds the trunks,
+# then reads the constraints again and repairs in hooks/post_cts.tcl.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Keep repair_timing from removing buffers, since in a trial it took out the
+# buffer tree of a 180-load enable net and left a 30 ns transition behind
+export SKIP_BUFFER_REMOVAL = 1
+
+# Global routing: layers and adjustments in the pre-route hook, and antenna
+# repair with a margin in the post-route hook in place of the flow's own
+export PRE_GLOBAL_ROUTE_TCL  = $(ZAE_FLOW_DIR)/hooks/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ZAE_FLOW_DIR)/hooks/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Detailed routing: met5 stays open to the trunks, whose guides the router follows
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer met1 -top_routing_layer met5 -droute_end_iter 64 -verbose 1
+export SKIP_REPORT_METRICS = 1

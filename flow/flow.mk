@@ -14,7 +14,10 @@ ORFS_RTL         = design.json $(shell python3 -c 'import json; print(" ".join(j
 ORFS_SYNTH_IN    = $(ORFS_RTL) flow/config.mk flow/zae.sdc flow/grade.tcl $(ORFS_WORK)/views.done
 ORFS_FLOORPLAN_IN = flow/hooks/pins.tcl flow/hooks/scan.tcl flow/hooks/macros.tcl flow/hooks/tapcell.tcl \
                     flow/hooks/pdn.tcl flow/pins/west.txt flow/pins/east.txt
-ORFS_PLACE_IN    = flow/hooks/dout1_buffers.tcl flow/hooks/place.tcl
+ORFS_PLACE_IN    = flow/hooks/global_place.tcl flow/hooks/dout1_buffers.tcl flow/hooks/scan_stitch.tcl \
+                   flow/hooks/place.tcl
+ORFS_CTS_IN      = flow/cts.tcl flow/hooks/trunk.tcl flow/hooks/post_cts.tcl
+ORFS_ROUTE_IN    = flow/hooks/global_route.tcl flow/hooks/post_global_route.tcl
 
 # Stamp each stage's inputs by content
 # make compares dates, and a fresh checkout gives every file a new date. The
@@ -25,10 +28,12 @@ ifeq ($(filter help clean,$(MAKECMDGOALS)),)
 ZAE_STAMP_LOG := $(shell python3 scripts/stamp.py $(ORFS_STAMPS)/views.sha scripts/make_views.py; \
   python3 scripts/stamp.py $(ORFS_STAMPS)/synth.sha $(filter-out $(ORFS_WORK)/views.done,$(ORFS_SYNTH_IN)); \
   python3 scripts/stamp.py $(ORFS_STAMPS)/floorplan.sha $(ORFS_FLOORPLAN_IN); \
-  python3 scripts/stamp.py $(ORFS_STAMPS)/place.sha $(ORFS_PLACE_IN))
+  python3 scripts/stamp.py $(ORFS_STAMPS)/place.sha $(ORFS_PLACE_IN); \
+  python3 scripts/stamp.py $(ORFS_STAMPS)/cts.sha $(ORFS_CTS_IN); \
+  python3 scripts/stamp.py $(ORFS_STAMPS)/route.sha $(ORFS_ROUTE_IN))
 endif
 
-.PHONY: views synth floorplan place place-ci check-floorplan
+.PHONY: views synth floorplan place cts grt route final gds layout place-ci check-floorplan
 
 views: $(ORFS_WORK)/views.done
 
@@ -52,6 +57,35 @@ place: $(ORFS_RESULTS)/3_place.odb
 
 $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/2_floorplan.odb $(ORFS_STAMPS)/place.sha
 	$(ORFS_MAKE) do-place
+
+# Clock trunks and repair, by the project's own stage script
+cts: $(ORFS_RESULTS)/4_cts.odb
+
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb $(ORFS_STAMPS)/cts.sha
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(ORFS_MAKE) do-4_cts
+
+grt: $(ORFS_RESULTS)/5_1_grt.odb
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb $(ORFS_STAMPS)/route.sha
+	$(ORFS_MAKE) do-5_1_grt
+
+route: $(ORFS_RESULTS)/5_route.odb
+
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(ORFS_RESULTS)/6_final.odb
+
+$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_route.odb
+	$(ORFS_MAKE) do-finish
+
+gds: $(ORFS_RESULTS)/6_final.gds
+
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.odb
+	$(ORFS_MAKE) do-gds
+
+layout: gds
 
 # CI builds its own variant through global placement, without timing-driven placement to save
 # about ten minutes, then holds it to its constraints and the floorplan

@@ -60,8 +60,9 @@ set_load 0.020 [all_outputs]
 
 # Group the ports
 # The scan ports are in the RTL from the start, so every pattern matches.
-# Until the chains are stitched, scan_in drives nothing and scan_out is tied
-# low, and their delays time no path.
+# In the synthesized netlist scan_in drives nothing and scan_out is tied low.
+# The chains are stitched after global placement, and only then do these
+# delays time a path.
 set west_inputs [get_ports -filter "direction == input" {
   cmd_* wdata_* cpl_* core_rst_n scan_en test_mode
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
@@ -173,9 +174,11 @@ set_false_path -hold -from $flush_from -to $flush_to
 # scan_en and test_mode are timed on core_clk but also reach clock gates and
 # reset muxes in the channel domain. Sign-off holds both constant. The flow
 # leaves them free, and bounds their paths into ch_clk because the two
-# asynchronous clocks have no edge pairing to time them against.
+# asynchronous clocks have no edge pairing to time them against. The bound is
+# the 40 ns shift cycle, since the tester changes scan_en only once a cycle and
+# test_mode never while clocks run.
 if {!$case_analysis} {
   set test_from [get_ports {scan_en test_mode}]
-  set_max_delay 11.764 -ignore_clock_latency -from $test_from -to [get_clocks ch_clk]
+  set_max_delay 40.0 -ignore_clock_latency -from $test_from -to [get_clocks ch_clk]
   set_false_path -hold -from $test_from -to [get_clocks ch_clk]
 }

@@ -1,0 +1,4 @@
+# Post global placement steps
+
+source $::env(ZAE_FLOW_DIR)/hooks/dout1_buffers.tcl
+source $::env(ZAE_FLOW_DIR)/hooks/scan_stitch.tcl

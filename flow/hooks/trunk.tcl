@@ -1,0 +1,340 @@
+# Clock trunks and leaf buffers
+
+# Trunk cells are ztrunk_*, leaf buffers zleaf_*, and every net above the leaf
+# buffers is a ztrunk_* net on met4 and met5. At the slow corner a clkbuf_16
+# keeps the 0.40 ns clock slew up to about 0.25 pF, which is about 1.2 mm of
+# met5 with its loads, so the trunk steps along the strip in quarters and each
+# net is split until its estimated load is under the limits below.
+set ::zae_block [ord::get_db_block]
+set ::zae_dbu [$::zae_block getDbUnitsPerMicron]
+set ::zae_trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::zae_leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set ::zae_gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+
+# Loads in fF, wire in fF per um
+# The wire figure lies between double-width met5 alone (0.10) and the flow's
+# estimate for routed signal wire (0.155).
+set ::zae_wire_cap 0.12
+set ::zae_trunk_input 7.5
+set ::zae_leaf_input 3.9
+set ::zae_gate_input 4.0
+set ::zae_register_input 2.4
+set ::zae_macro_input 6.9
+set ::zae_trunk_limit 230.0
+set ::zae_leaf_limit 70.0
+set ::zae_leaf_fanout 15
+set ::zae_trunk_fanout 10
+
+set ::zae_trunk_nets {}
+set ::zae_leaf_count 0
+set ::zae_macro_pins 0
+
+proc zae_um { value } {
+  return [expr { round($value * $::zae_dbu) }]
+}
+
+proc zae_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc zae_net { name } {
+  set net [odb::dbNet_create $::zae_block $name]
+  if { $net == "NULL" } {
+    utl::error FLW 920 "Clock net $name exists already."
+  }
+  $net setSigType CLOCK
+  return $net
+}
+
+proc zae_cell { master name x y } {
+  set inst [odb::dbInst_create $::zae_block $master $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 921 "Clock cell $name exists already."
+  }
+  $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc zae_centroid { items } {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    set sum_x [expr { $sum_x + [lindex $item 1] }]
+    set sum_y [expr { $sum_y + [lindex $item 2] }]
+  }
+  set n [llength $items]
+  return [list [expr { $sum_x / $n }] [expr { $sum_y / $n }]]
+}
+
+# Estimate a net's load in fF from its loads {iterm x y cap} and its driver
+# The wire is a straight trunk through the median with a stub to each pin,
+# taken in whichever direction is shorter.
+proc zae_load { items x y } {
+  set pins 0.0
+  set xs [list $x]
+  set ys [list $y]
+  foreach item $items {
+    set pins [expr { $pins + [lindex $item 3] }]
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set median_x [lindex [lsort -integer $xs] [expr { [llength $xs] / 2 }]]
+  set median_y [lindex [lsort -integer $ys] [expr { [llength $ys] / 2 }]]
+  set upright [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set across [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  foreach px $xs py $ys {
+    set upright [expr { $upright + abs($px - $median_x) }]
+    set across [expr { $across + abs($py - $median_y) }]
+  }
+  set wire [expr { min($upright, $across) / double($::zae_dbu) }]
+  return [expr { $pins + $wire * $::zae_wire_cap }]
+}
+
+# Split loads in two along the longer side, by count
+proc zae_halves { items } {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $items]
+  set cut [expr { [llength $sorted] / 2 }]
+  return [list [lrange $sorted 0 [expr { $cut - 1 }]] [lrange $sorted $cut end]]
+}
+
+# Cut loads into groups within a fanout and a load limit
+# A group's driver stands at x y, or at the group's centroid where x is empty.
+proc zae_groups { items fanout limit x y } {
+  if { [llength $items] <= 1 } {
+    return [list $items]
+  }
+  if { $x == "" } {
+    lassign [zae_centroid $items] driver_x driver_y
+  } else {
+    set driver_x $x
+    set driver_y $y
+  }
+  if { [llength $items] <= $fanout && [zae_load $items $driver_x $driver_y] <= $limit } {
+    return [list $items]
+  }
+  set result {}
+  foreach half [zae_halves $items] {
+    lappend result {*}[zae_groups $half $fanout $limit $x $y]
+  }
+  return $result
+}
+
+# Hang sinks on leaf buffers and return the leaf buffer inputs
+proc zae_leaves { sinks prefix } {
+  set inputs {}
+  if { [llength $sinks] == 0 } {
+    return $inputs
+  }
+  set index 0
+  foreach group [zae_groups $sinks $::zae_leaf_fanout $::zae_leaf_limit "" ""] {
+    lassign [zae_centroid $group] x y
+    set name zleaf_${prefix}_$index
+    set leaf [zae_cell $::zae_leaf_master $name $x $y]
+    set net [zae_net $name]
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$leaf findITerm X] connect $net
+    lappend inputs [list [$leaf findITerm A] $x $y $::zae_leaf_input]
+    incr index
+    incr ::zae_leaf_count
+  }
+  return $inputs
+}
+
+# Drive loads from trunk cells at x y, one net per group; return their inputs
+proc zae_drive { loads name x y } {
+  set inputs {}
+  set index 0
+  foreach group [zae_groups $loads $::zae_trunk_fanout $::zae_trunk_limit $x $y] {
+    set cell [zae_cell $::zae_trunk_master ${name}_$index $x $y]
+    set net [zae_net ${name}_$index]
+    foreach item $group {
+      [lindex $item 0] connect $net
+    }
+    [$cell findITerm X] connect $net
+    lappend ::zae_trunk_nets $net
+    set load [zae_load $group $x $y]
+    puts [format "Trunk: %s drives %d loads, about %.0f fF" ${name}_$index [llength $group] $load]
+    lappend inputs [list [$cell findITerm A] $x $y $::zae_trunk_input]
+    incr index
+  }
+  return $inputs
+}
+
+# Take the sinks off a clock port net and sort them into gates and the rest
+proc zae_take_sinks { clock } {
+  set net [[$::zae_block findBTerm $clock] getNet]
+  set gates {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [zae_center $iterm] x y
+    if { [string match *sdlclkp* [[$inst getMaster] getName]] } {
+      lappend gates [list $inst $x $y]
+    } elseif { [[$inst getMaster] getType] == "BLOCK" } {
+      lappend sinks [list $iterm $x $y $::zae_macro_input]
+    } else {
+      lappend sinks [list $iterm $x $y $::zae_register_input]
+    }
+  }
+  foreach item $sinks {
+    [lindex $item 0] disconnect
+  }
+  foreach item $gates {
+    [[lindex $item 0] findITerm CLK] disconnect
+  }
+  puts "Trunk: $clock has [llength $sinks] sinks and [llength $gates] clock gates"
+  return [list $net $gates $sinks]
+}
+
+# Give every gated net its leaf buffers and return the gate clock inputs
+proc zae_gate_leaves { clock gates } {
+  set inputs {}
+  set index 0
+  foreach item $gates {
+    set gate [lindex $item 0]
+    $gate swapMaster $::zae_gate_master
+    set gated {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [zae_center $iterm] x y
+        lappend gated [list $iterm $x $y $::zae_register_input]
+      }
+    }
+    zae_leaves $gated ${clock}_g${index}
+    lappend inputs [list [$gate findITerm CLK] [lindex $item 1] [lindex $item 2] $::zae_gate_input]
+    incr index
+  }
+  return $inputs
+}
+
+# Cut sinks into drop columns by x, split each at the spine, and drive each half-drop
+# SRAM clock pins get a leaf buffer each, since they stand apart from the registers.
+proc zae_drops { clock sinks columns spine_y } {
+  set sorted [lsort -integer -index 1 $sinks]
+  set count [llength $sorted]
+  set inputs {}
+  for { set column 0 } { $column < $columns } { incr column } {
+    set first [expr { $count * $column / $columns }]
+    set last [expr { $count * ($column + 1) / $columns - 1 }]
+    set members [lrange $sorted $first $last]
+    set drop_x [lindex [zae_centroid $members] 0]
+    foreach side {n s} {
+      set registers {}
+      set leaves {}
+      foreach item $members {
+        if { ($side == "n") != ([lindex $item 2] >= $spine_y) } {
+          continue
+        }
+        if { [[[[lindex $item 0] getInst] getMaster] getType] == "BLOCK" } {
+          lappend leaves {*}[zae_leaves [list $item] ${clock}_m[incr ::zae_macro_pins]]
+        } else {
+          lappend registers $item
+        }
+      }
+      lappend leaves {*}[zae_leaves $registers ${clock}_d${column}${side}]
+      if { [llength $leaves] == 0 } {
+        continue
+      }
+      set offset [expr { $side == "n" ? [zae_um 3] : -[zae_um 3] }]
+      lappend inputs {*}[zae_drive $leaves ztrunk_${clock}_d${column}${side} \
+        $drop_x [expr { $spine_y + $offset }]]
+    }
+  }
+  return $inputs
+}
+
+# Set the spine height and the quarter points of the core
+set core [$::zae_block getCoreArea]
+set core_left [$core xMin]
+set core_right [$core xMax]
+set spine_y [expr { ([$core yMin] + [$core yMax]) / 2 }]
+set middle_x [expr { ($core_left + $core_right) / 2 }]
+set west_x [expr { ($core_left + $middle_x) / 2 }]
+set east_x [expr { ($middle_x + $core_right) / 2 }]
+
+# Build the core leaves, gates and drops
+lassign [zae_take_sinks core_clk] core_net core_gates core_sinks
+set core_loads [concat [zae_gate_leaves core $core_gates] \
+  [zae_drops core $core_sinks 15 $spine_y]]
+
+# Drive each spine quarter from the centre of its half
+set quarters [dict create wo {} wi {} ei {} eo {}]
+foreach item $core_loads {
+  set x [lindex $item 1]
+  if { $x < $west_x } {
+    dict lappend quarters wo $item
+  } elseif { $x < $middle_x } {
+    dict lappend quarters wi $item
+  } elseif { $x < $east_x } {
+    dict lappend quarters ei $item
+  } else {
+    dict lappend quarters eo $item
+  }
+}
+set west_spines {}
+set east_spines {}
+foreach quarter {wo wi ei eo} {
+  set loads [dict get $quarters $quarter]
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  if { [string index $quarter 0] == "w" } {
+    lappend west_spines {*}[zae_drive $loads ztrunk_core_s$quarter $west_x $spine_y]
+  } else {
+    lappend east_spines {*}[zae_drive $loads ztrunk_core_s$quarter $east_x $spine_y]
+  }
+}
+
+# Feed the two spine centres from the middle of the strip
+set west_feed [zae_drive $west_spines ztrunk_core_fw $middle_x $spine_y]
+set east_feed [zae_drive $east_spines ztrunk_core_fe $middle_x $spine_y]
+
+# Step from the west quarter point to the middle
+set west_step [zae_drive $west_feed ztrunk_core_mw $west_x $spine_y]
+set east_step [zae_drive $east_feed ztrunk_core_me $west_x $spine_y]
+
+# Run the trunk from the west pin to the west quarter point
+set pin_box [[$::zae_block findBTerm core_clk] getBBox]
+set pin_x [expr { $core_left + [zae_um 6] }]
+set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+set roots [concat [zae_drive $west_step ztrunk_core_rw $pin_x $pin_y] \
+  [zae_drive $east_step ztrunk_core_re $pin_x $pin_y]]
+foreach item $roots {
+  [lindex $item 0] connect $core_net
+}
+lappend ::zae_trunk_nets $core_net
+
+# Build the channel clock trunk from the east pin
+lassign [zae_take_sinks ch_clk] channel_net channel_gates channel_sinks
+set pin_box [[$::zae_block findBTerm ch_clk] getBBox]
+set pin_x [expr { $core_right - [zae_um 6] }]
+set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+set channel_gate_loads [zae_gate_leaves ch $channel_gates]
+set channel_drop_loads [zae_drops ch $channel_sinks 4 $pin_y]
+set channel_roots [concat \
+  [zae_drive $channel_gate_loads ztrunk_ch_g $pin_x $pin_y] \
+  [zae_drive $channel_drop_loads ztrunk_ch_d $pin_x $pin_y]]
+foreach item $channel_roots {
+  [lindex $item 0] connect $channel_net
+}
+lappend ::zae_trunk_nets $channel_net
+
+# Give trunk nets double width on met4 and met5
+create_ndr -name zae_trunk -width {met4 0.6 met5 3.2}
+foreach net $::zae_trunk_nets {
+  assign_ndr -ndr zae_trunk -net [$net getName]
+}
+
+# Connect the supplies of the new cells
+global_connect
+puts "Trunk: [llength $::zae_trunk_nets] trunk nets and $::zae_leaf_count leaf buffers"
