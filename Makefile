@@ -57,7 +57,7 @@ ci: function place-ci
 signoff: layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
-	scripts/own_checks.sh $(ORFS_RESULTS)/6_final.odb build/signoff/full || status=1; \
+	scripts/own_checks.sh $(ORFS_RESULTS)/6_final.odb --spef-dir build/signoff/full/parasitics || status=1; \
 	tests/run_scan_shift.sh $(ORFS_RESULTS)/6_final.v $(ORFS_WORK)/reports/sky130hd/zae/base/scan_chains.txt || status=1; \
 	tests/run_xprop.sh || status=1; \
 	exit $$status

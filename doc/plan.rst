@@ -413,11 +413,56 @@ channel clock and reset). Every port is registered inside the block.
 The power grid has met1 rails, vertical met4 straps, horizontal met5 straps
 and a met4 to met5 grid over each macro. Supply enters only at the met5 strap
 ends on the west and east edges, which are the IR drop sources. Signals route
-on met1 to met4. ``core_clk`` runs on a double-width met5 trunk from its west
-pin to the middle of the strip, then splits into east and west spines, driven
-by paired ``clkbuf_16`` in two stages, with about 30 double-width met4 drops
-feeding the leaf buffers directly. ``ch_clk`` has a short trunk of the same
-kind in the east region.
+on met1 to met4. Only the clock trunks and the supply use met5.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` runs on a double-width trunk of met5 and met4 from its west pin
+along the middle of the strip, and splits there into symmetric east and west
+spines. At the slow corner a ``clkbuf_16`` meets the 0.40 ns clock transition
+up to about 0.25 pF, and a millimetre of met5 with its loads takes about
+0.15 pF, so no trunk net can span half the strip. The trunk therefore steps
+along the strip in quarters, each step a ``clkbuf_16`` or a pair of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Net
+   * - Root
+     - at the west pin
+     - met5 to the west quarter point (about 1.1 mm)
+   * - Step
+     - at the west quarter point
+     - met5 to the middle of the strip
+   * - Feed
+     - pairs at the middle
+     - met5 to the centres of the west and east spines
+   * - Spine
+     - at each spine centre
+     - met5 along one quarter of the strip, met4 branches to the drops and gates
+   * - Drop
+     - on the spine at each drop column
+     - met4 north or south to the leaf buffers
+   * - Leaf
+     - ``clkbuf_8`` at the centre of its sinks
+     - at most 15 sinks and about 70 fF, on met1 to met4
+
+Every path from the pin to a register crosses the same six levels, so that
+the tree is balanced by construction. Fifteen drop columns hold equal shares
+of the registers, and each column splits at the spine into a north and a south
+drop, about 30 drops in all, each split again where its load would pass about
+0.23 pF. Clock gates hang at the drop level and drive their own leaf buffers,
+so that a gated register also sees six levels. Each SRAM clock pin has a leaf
+buffer of its own next to the pin (design review R9). Every net above the leaf
+buffers is a trunk net, with a double-width rule on met4 and met5, and the
+global router gives trunk nets only those two layers.
+
+``ch_clk`` has a short trunk of the same kind from its east pin: root cells at
+the pin drive the drops and the channel clock gates directly, and the leaf
+buffers follow as in the core tree.
 
 The SRAM views limit ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns of
 transition, which no cell meets, and each ``dout`` pin to 27.6 fF. The flow
@@ -455,8 +500,8 @@ Sizes and margins
      - See Throughput and latency
    * - Core clock tree
      - insertion at most 4.0 ns, skew at most 0.6 ns at ss
-     - About 2.4 ns with derates: port driver, two met5 stages, met4 drop,
-       leaf
+     - Six levels of about 0.5 to 0.6 ns at ss with derates, about 3.5 ns
+       with the port driver
    * - Transition
      - 0.75 ns data, 0.40 ns clock, 0.22 ns at leaf clock pins at ss
      - Typical clock-pin slew at most 150 ps

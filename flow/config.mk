@@ -100,6 +100,6 @@ export PRE_GLOBAL_ROUTE_TCL  = $(ZAE_FLOW_DIR)/hooks/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ZAE_FLOW_DIR)/hooks/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
-# Detailed routing: met5 stays open to the trunks, whose guides the router follows
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer met1 -top_routing_layer met5 -droute_end_iter 64 -verbose 1
+# Detailed routing: the layer ranges come from the global-route hook
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1
 export SKIP_REPORT_METRICS = 1

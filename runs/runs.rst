@@ -97,3 +97,18 @@ macro area over the core area).
 
 Records: ``p1_p3_first_placement.rst`` (p1 to p4), ``p5_stock_tree.rst`` (p5
 and p6).
+
+   * - r1
+     - clean-checkout ``make signoff``: global route with the plan's trunks and
+       stitched chains; detailed routing stopped on a bad router option and was
+       restarted by hand (see record)
+     - register paths: see record; flow worst -6.36 at ``SCE`` pins from
+       ``scan_en`` (flow mode only), recovery -0.08
+     - +0.37
+     - -23,477 (mostly ``scan_en`` into ``SCE``)
+     - met after repair (96 hold buffers)
+     - 0
+     - not reached
+     - 63,550 placed with taps
+     -
+
