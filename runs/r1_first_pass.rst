@@ -9,7 +9,13 @@ routing stopped at once, because ``DETAILED_ROUTE_ARGS`` named
 ranges now come from the global-route hook). Detailed routing, fill, the final
 report and the GDS were restarted by hand on the same database with the fixed
 setting, outside ``make``, so r1 does not count as the clean-checkout run that
-the first full pass asks for.
+the first full pass asks for. The restart stopped after pin access (1 min 30 s
+on 12 threads) with DRT-0155: the guide of the signal net ``beat_data[88]``
+uses met5, outside the router's range of met1 to met4. The global router gives
+signals only met1 to met4, so the met5 piece is most likely a jumper from the
+antenna repair after global routing; that is not yet confirmed. The trunk
+guides on met5 need the detailed router's range to reach met5 as well, and
+signals must then be kept off it. No detailed route exists yet.
 
 .. image:: r1_grt.png
 
