@@ -100,6 +100,8 @@ export PRE_GLOBAL_ROUTE_TCL  = $(ZAE_FLOW_DIR)/hooks/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ZAE_FLOW_DIR)/hooks/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
-# Detailed routing: the layer ranges come from the global-route hook
-export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1
+# Detailed routing: the router takes its layer range from the block, so the
+# pre-route hook opens met5 to it for the trunk guides
+export PRE_DETAIL_ROUTE_TCL = $(ZAE_FLOW_DIR)/hooks/detail_route.tcl
+export DETAILED_ROUTE_ARGS  = -droute_end_iter 64 -verbose 1
 export SKIP_REPORT_METRICS = 1

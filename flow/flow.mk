@@ -17,7 +17,7 @@ ORFS_FLOORPLAN_IN = flow/hooks/pins.tcl flow/hooks/scan.tcl flow/hooks/macros.tc
 ORFS_PLACE_IN    = flow/hooks/global_place.tcl flow/hooks/dout1_buffers.tcl flow/hooks/scan_stitch.tcl \
                    flow/hooks/place.tcl
 ORFS_CTS_IN      = flow/cts.tcl flow/hooks/trunk.tcl flow/hooks/post_cts.tcl
-ORFS_ROUTE_IN    = flow/hooks/global_route.tcl flow/hooks/post_global_route.tcl
+ORFS_ROUTE_IN    = flow/hooks/global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/detail_route.tcl
 
 # Stamp each stage's inputs by content
 # make compares dates, and a fresh checkout gives every file a new date. The

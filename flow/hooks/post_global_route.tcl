@@ -1,6 +1,8 @@
 # Antenna repair after global routing
 
-# Repair with a margin, since each later repair costs another detailed route
-repair_antennas -iterations 5 -ratio_margin 30
+# Repair with diodes only and a margin. Jumpers lift wire to the next layer up,
+# which put signal nets on met5 in run r1, and each later repair costs another
+# detailed route.
+repair_antennas -diode_only -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
