@@ -11,7 +11,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 try:
     import odb
 except ImportError:
-    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
+    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-no_init", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
 
 # Names of the cells that placement and repair add, as in scripts/check_floorplan.py
 FLOW_ADDED = re.compile(r"^(input|output|place|wire|rebuffer|split|clone|hold|clkbuf_|clkload|delaybuf)\d|_dout1_buf_\d+$")

@@ -10,7 +10,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 try:
     import odb
 except ImportError:
-    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
+    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-no_init", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
 
 PORT_CLOCKS = ("core_clk", "ch_clk")
 TRUNK_PREFIX = "ztrunk_"
