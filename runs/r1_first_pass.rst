@@ -34,8 +34,9 @@ OpenSTA session on the run's database:
    * - Trunk
      - 138 trunk nets, 1,872 leaf buffers, 72 core and 16 channel gates
    * - core_clk latency, slow corner
-     - up to 3.91 ns (``u_ring_lo`` read data registers); skew not yet
-       measured by the project's own script
+     - up to 3.915 ns and skew 0.810 ns over the 7,100 ungated register and
+       SRAM clock pins (``scripts/check_clock_tree.tcl`` with global-route
+       estimates); the 8,826 gated registers had no clock, see below
    * - ch_clk latency, slow corner
      - up to 1.60 ns
    * - Worst flow path
@@ -56,3 +57,13 @@ and slew figures of the project's own checks, and everything after global
 routing. The ``scan_en`` network (16,842 loads) is repaired against the
 functional period in the flow, which costs repair time and shows as the large
 TNS; a shift-only bound for it is an open item.
+
+The project's clock-tree check then found a fault in the trunk step of this
+run: the leaf buffers below the 88 clock gates (1,075 of them) were never
+connected to their gate's output, so 8,826 gated register clock pins had no
+clock, and every figure above covers the ungated sinks only. On those the
+check also found 31 trunk pins over the 0.40 ns clock transition (worst
+0.460 ns) and 10 leaf pins over 0.22 ns. The trunk step now connects the leaf
+buffers to their gate and makes the gate's net a trunk net. r1 is therefore
+not a valid first pass, and the fix has not yet been run.
+

@@ -167,6 +167,8 @@ if {[info commands ord::get_db] eq ""} {
         lappend problems "$mode $corner $clock: $what"
       } elseif {[regexp {^unmeasured (\S+) (\d+) (\S+) (.*)$} $line -> clock count pin what]} {
         lappend problems "$mode $corner $clock: $count pins $what, first $pin"
+      } elseif {[regexp {^unreached (\d+) (\S+)$} $line -> count pin]} {
+        lappend problems "$mode $corner: $count register and SRAM clock pins are on neither clock tree, first $pin"
       } elseif {[regexp {^over (\S+) (\S+) (\S+) (\S+)$} $line -> clock kind pin value]} {
         lappend over_list "$mode $corner $clock $kind $value $pin"
       } elseif {[regexp {^(session|tree) } $line]} {
@@ -352,6 +354,13 @@ proc walk_tree {port} {
   return [list $pins [dict size $seen]]
 }
 
+# List every register and SRAM clock pin, to find those that neither tree reaches
+set unreached {}
+foreach pin [all_registers -clock_pins] {
+  dict set unreached [get_full_name $pin] 1
+}
+puts "$prefix [dict size $unreached] register and SRAM clock pins in the design"
+
 # Measure each clock
 foreach clock_name {core_clk ch_clk} {
   set clock [get_clocks $clock_name]
@@ -371,6 +380,7 @@ foreach clock_name {core_clk ch_clk} {
   foreach entry $pins {
     lassign $entry kind pin polarity
     set name [get_full_name $pin]
+    dict unset unreached $name
     set driver [expr {$kind eq "port" || [get_property $pin direction] eq "output"}]
     if {$driver && [dict exists $unannotated $name]} {
       lappend missing $name
@@ -431,6 +441,10 @@ foreach clock_name {core_clk ch_clk} {
   puts $result [format "latency %s %d %.3f %s %.3f %s %d" $clock_name [llength $latencies] $low $low_pin $high $high_pin $leaf_over]
   puts [format "%s %s %d sinks, insertion %.3f ns, skew %.3f ns, %d leaf pins over %s ns" $prefix $clock_name \
     [llength $latencies] $high [expr {$high - $low}] $leaf_over $limit(leaf-slew)]
+}
+if {[dict size $unreached]} {
+  puts "$prefix [dict size $unreached] register and SRAM clock pins are on neither tree"
+  puts $result "unreached [dict size $unreached] [lindex [dict keys $unreached] 0]"
 }
 puts $result "end"
 close $result

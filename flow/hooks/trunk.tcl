@@ -203,14 +203,22 @@ proc zae_gate_leaves { clock gates } {
   foreach item $gates {
     set gate [lindex $item 0]
     $gate swapMaster $::zae_gate_master
+    set gated_net [[$gate findITerm GCLK] getNet]
     set gated {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    foreach iterm [$gated_net getITerms] {
       if { [$iterm isInputSignal] } {
         lassign [zae_center $iterm] x y
         lappend gated [list $iterm $x $y $::zae_register_input]
       }
     }
-    zae_leaves $gated ${clock}_g${index}
+
+    # Hang the leaf buffers on the gate, whose net then belongs to the trunk
+    foreach leaf [zae_leaves $gated ${clock}_g${index}] {
+      [lindex $leaf 0] connect $gated_net
+    }
+    $gated_net rename ztrunk_${clock}_g${index}
+    $gated_net setSigType CLOCK
+    lappend ::zae_trunk_nets $gated_net
     lappend inputs [list [$gate findITerm CLK] [lindex $item 1] [lindex $item 2] $::zae_gate_input]
     incr index
   }
