@@ -453,16 +453,26 @@ along the strip in quarters, each step a ``clkbuf_16`` or a pair of them:
 Every path from the pin to a register crosses the same six levels, so that
 the tree is balanced by construction. Fifteen drop columns hold equal shares
 of the registers, and each column splits at the spine into a north and a south
-drop, about 30 drops in all, each split again where its load would pass about
-0.23 pF. Clock gates hang at the drop level and drive their own leaf buffers,
-so that a gated register also sees six levels. Each SRAM clock pin has a leaf
+drop, about 30 drops in all, each split again where its estimated load would
+pass 190 fF (wire taken at 0.155 fF per um, the flow's figure for met4 and
+met5). A clock gate takes the place of a drop: the gate is cloned once for
+each group of its leaf buffers, each copy sits at its group's centre with the
+gate's enable and test enable, and drives at most about 50 fF, where an
+``sdlclkp_4`` at ss is about as fast as a drop's ``clkbuf_16`` at its limit.
+A gated register thus also sees six levels. Each SRAM clock pin has a leaf
 buffer of its own next to the pin (design review R9). Every net above the leaf
 buffers is a trunk net, with a double-width rule on met4 and met5, and the
 global router gives trunk nets only those two layers.
 
-``ch_clk`` has a short trunk of the same kind from its east pin: root cells at
-the pin drive the drops and the channel clock gates directly, and the leaf
-buffers follow as in the core tree.
+The root, step and feed nets each span about a quarter of the strip, which
+alone is about 175 fF of wire, so their loads, which stand together, are cut
+by fanout only; those three levels are where the 0.40 ns clock transition is
+tightest.
+
+``ch_clk`` has a short trunk of the same kind from its east pin: a root cell
+at the pin drives spine cells beside it, which drive the drops and the
+channel clock gates and their copies, and the leaf buffers follow as in the
+core tree.
 
 The SRAM views limit ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns of
 transition, which no cell meets, and each ``dout`` pin to 27.6 fF. The flow

@@ -250,11 +250,21 @@ def main():
         if net.getSigType() in ("POWER", "GROUND") or wire is None:
             continue
         wired += 1
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
+        # Walk the wire by its paths, since this build's odb has no shape iterator
+        layers = set()
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            layers.add(path.layer)
+            while paths.getNextShape(shape):
+                if shape.shape.isVia():
+                    via = shape.shape.getTechVia() or shape.shape.getVia()
+                    layers.add(via.getTopLayer())
+                else:
+                    layers.add(shape.shape.getTechLayer())
+        for layer in sorted(layers, key=lambda item: item.getName()):
             if layer.getType() != "ROUTING" or layer.getName() in SIGNAL_LAYERS:
                 continue
             if net.getSigType() == "CLOCK" and layer.getName() == "met5":

@@ -12,18 +12,22 @@ set ::zae_leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set ::zae_gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 
 # Loads in fF, wire in fF per um
-# The wire figure lies between double-width met5 alone (0.10) and the flow's
-# estimate for routed signal wire (0.155).
-set ::zae_wire_cap 0.12
+# The wire figure is the flow's estimate for met4 and met5 (0.148 and 0.154),
+# since with 0.12 the trunk probe t1 (run records, trunk probes) read 0.41 to 0.45 ns
+# at trunk outputs whose estimated loads were 150 to 210 fF.
+set ::zae_wire_cap 0.155
 set ::zae_trunk_input 7.5
 set ::zae_leaf_input 3.9
 set ::zae_gate_input 4.0
 set ::zae_register_input 2.4
 set ::zae_macro_input 6.9
-set ::zae_trunk_limit 230.0
+set ::zae_trunk_limit 190.0
 set ::zae_leaf_limit 70.0
 set ::zae_leaf_fanout 15
 set ::zae_trunk_fanout 10
+set ::zae_gate_limit 50.0
+set ::zae_gate_fanout 8
+set ::zae_clone_count 0
 
 set ::zae_trunk_nets {}
 set ::zae_leaf_count 0
@@ -118,6 +122,16 @@ proc zae_groups { items fanout limit x y } {
   if { [llength $items] <= $fanout && [zae_load $items $driver_x $driver_y] <= $limit } {
     return [list $items]
   }
+
+  # Loads that stand together share one wire, which splitting cannot shorten,
+  # so they are cut by fanout alone
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set spread [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $items] <= $fanout && $spread <= [zae_um 40] } {
+    return [list $items]
+  }
   set result {}
   foreach half [zae_halves $items] {
     lappend result {*}[zae_groups $half $fanout $limit $x $y]
@@ -196,7 +210,15 @@ proc zae_take_sinks { clock } {
   return [list $net $gates $sinks]
 }
 
-# Give every gated net its leaf buffers and return the gate clock inputs
+# Give every gated net its leaf buffers, cloning the gate for each group of
+# leaves; return the clock inputs of the gates and their clones
+# A gate or clone stands in for a drop: it sits at the centre of its leaf
+# group and drives at most about 50 fF, where an sdlclkp_4 at ss is about as
+# fast as a drop's clkbuf_16 at its limit, so that a gated register sees the
+# same stages as an ungated one. Each clone takes the gate's enable and test
+# enable. Hanging all leaves on the one gate gave gates with many registers up
+# to 2.3 ns of extra latency, and a gate beside the spine with its own drops
+# put gated registers 0.6 ns after the others (trunk probes t1 to t4).
 proc zae_gate_leaves { clock gates } {
   set inputs {}
   set index 0
@@ -204,6 +226,8 @@ proc zae_gate_leaves { clock gates } {
     set gate [lindex $item 0]
     $gate swapMaster $::zae_gate_master
     set gated_net [[$gate findITerm GCLK] getNet]
+    set enable [[$gate findITerm GATE] getNet]
+    set test_enable [[$gate findITerm SCE] getNet]
     set gated {}
     foreach iterm [$gated_net getITerms] {
       if { [$iterm isInputSignal] } {
@@ -211,15 +235,35 @@ proc zae_gate_leaves { clock gates } {
         lappend gated [list $iterm $x $y $::zae_register_input]
       }
     }
-
-    # Hang the leaf buffers on the gate, whose net then belongs to the trunk
-    foreach leaf [zae_leaves $gated ${clock}_g${index}] {
-      [lindex $leaf 0] connect $gated_net
+    set leaves [zae_leaves $gated ${clock}_g${index}]
+    set part 0
+    foreach group [zae_groups $leaves $::zae_gate_fanout $::zae_gate_limit "" ""] {
+      lassign [zae_centroid $group] x y
+      if { $part == 0 } {
+        set cell $gate
+        $cell setLocation [expr { $x - [$::zae_gate_master getWidth] / 2 }] \
+          [expr { $y - [$::zae_gate_master getHeight] / 2 }]
+        $cell setPlacementStatus PLACED
+        set net $gated_net
+        $net rename ztrunk_${clock}_g${index}_0
+        $net setSigType CLOCK
+      } else {
+        set cell [zae_cell $::zae_gate_master [$gate getName]_zc$part $x $y]
+        [$cell findITerm GATE] connect $enable
+        [$cell findITerm SCE] connect $test_enable
+        set net [zae_net ztrunk_${clock}_g${index}_$part]
+        [$cell findITerm GCLK] connect $net
+        incr ::zae_clone_count
+      }
+      foreach leaf $group {
+        [lindex $leaf 0] connect $net
+      }
+      lappend ::zae_trunk_nets $net
+      puts [format "Trunk: gate %s part %d drives %d loads, about %.0f fF" \
+        [$gate getName] $part [llength $group] [zae_load $group $x $y]]
+      lappend inputs [list [$cell findITerm CLK] $x $y $::zae_gate_input]
+      incr part
     }
-    $gated_net rename ztrunk_${clock}_g${index}
-    $gated_net setSigType CLOCK
-    lappend ::zae_trunk_nets $gated_net
-    lappend inputs [list [$gate findITerm CLK] [lindex $item 1] [lindex $item 2] $::zae_gate_input]
     incr index
   }
   return $inputs
@@ -327,11 +371,10 @@ lassign [zae_take_sinks ch_clk] channel_net channel_gates channel_sinks
 set pin_box [[$::zae_block findBTerm ch_clk] getBBox]
 set pin_x [expr { $core_right - [zae_um 6] }]
 set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-set channel_gate_loads [zae_gate_leaves ch $channel_gates]
-set channel_drop_loads [zae_drops ch $channel_sinks 4 $pin_y]
-set channel_roots [concat \
-  [zae_drive $channel_gate_loads ztrunk_ch_g $pin_x $pin_y] \
-  [zae_drive $channel_drop_loads ztrunk_ch_d $pin_x $pin_y]]
+set channel_loads [concat [zae_gate_leaves ch $channel_gates] \
+  [zae_drops ch $channel_sinks 4 $pin_y]]
+set channel_spines [zae_drive $channel_loads ztrunk_ch_s $pin_x $pin_y]
+set channel_roots [zae_drive $channel_spines ztrunk_ch_r $pin_x $pin_y]
 foreach item $channel_roots {
   [lindex $item 0] connect $channel_net
 }
@@ -345,4 +388,4 @@ foreach net $::zae_trunk_nets {
 
 # Connect the supplies of the new cells
 global_connect
-puts "Trunk: [llength $::zae_trunk_nets] trunk nets and $::zae_leaf_count leaf buffers"
+puts "Trunk: [llength $::zae_trunk_nets] trunk nets, $::zae_leaf_count leaf buffers and $::zae_clone_count gate clones"
