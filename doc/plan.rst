@@ -317,6 +317,14 @@ through its test input, and the reset synchronizers bypassed by
 ``test_mode``. Scan is full, with separate chains for each clock domain:
 chains 0 to 5 on ``core_clk`` and 6 and 7 on ``ch_clk``.
 
+``scan_en`` reaches about 16,900 test-enable pins along the whole strip.
+It is distributed by a balanced buffer tree built after the chains are
+stitched: ``buf_8`` leaves at the centres of groups of at most 24 nearby pins,
+``buf_16`` levels above them, and the port's buffer at the top. Sign-off holds
+``scan_en`` constant in both modes, so the tree's delay is held to the
+functional period only in the flow; a tester that changes ``scan_en`` must
+leave a shift cycle before the next capture edge.
+
 Throughput and latency
 ----------------------
 

@@ -2,3 +2,4 @@
 
 source $::env(ZAE_FLOW_DIR)/hooks/dout1_buffers.tcl
 source $::env(ZAE_FLOW_DIR)/hooks/scan_stitch.tcl
+source $::env(ZAE_FLOW_DIR)/hooks/scan_enable_tree.tcl
