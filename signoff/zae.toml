@@ -88,3 +88,14 @@ scheme = "other"
 from = ["core_rst_n", "ch_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the tester drives every reset pin directly, and both resets stay inactive while shifting"
+
+# Coverage gaps that no passing functional run reaches
+[[coverage.exclude]]
+module = "zae_completion"
+text = ["if (watch_age[k] != 3'd7) begin"]
+reason = "A valid watch counts up from 3 and reaches 7 only through 6, where the close-bound assertion beside it has already failed the run, so the saturating hold is never taken while stripes close within their 7 cycles."
+
+[[coverage.exclude]]
+module = "zae_reset_sync"
+text = ["assign rst_n = test_mode ? rst_in_n : stage[1];"]
+reason = "test_mode is 0 in functional use and only scan shift sets it; the bypass is exercised by the scan shift simulation of the final netlist (tests/run_scan_shift.sh)."

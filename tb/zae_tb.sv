@@ -745,7 +745,7 @@ module zae_tb;
       if (cmds_accepted != last_count || host.cmd_queue.size() == 0) quiet = 0;
       else quiet++;
       last_count = cmds_accepted;
-      if (waited > limit) stop_fail("commands never stalled on a full completion ring");
+      if (waited > limit) stop_fail("commands never stalled with cpl_tready held low");
     end
   endtask
 
@@ -776,6 +776,35 @@ module zae_tb;
     wait_idle(100000);
     if (complete_cycle[refused_tag] > complete_cycle[close_tag])
       bench_error("NO_SLOT completion came after the close behind it");
+    scenario = "";
+  endtask
+
+  // errors queued behind a stalled completion port
+  task automatic errors_blocked_port();
+    logic [15:0] first_tag;
+    int queued;
+
+    scenario = "errors behind a stalled completion port";
+    wait_idle();
+    $display("errors: twelve zone state errors on zone 15 with cpl_tready low");
+    cpl_block = 1;
+    for (int i = 0; i < 6; i++) begin
+      host.close_zone(15);
+      if (i == 0) first_tag = host.last_tag;
+      host.finish_zone(15);
+    end
+    queued = host.cmd_queue.size();
+    wait_commands_stalled(300, 20000);
+    $display("errors: %0d of %0d commands taken before cmd_tready stayed low", queued - host.cmd_queue.size(), queued);
+
+    // check the first error is the one offered
+    if (!cpl_tvalid || cpl_tdata[15:0] != first_tag)
+      bench_error($sformatf("completion port offers %s with tvalid %0d, expected tag %h",
+                            host.show_cpl(cpl_tdata), cpl_tvalid, first_tag));
+
+    // release the port, the errors must follow in command order
+    cpl_block = 0;
+    wait_idle();
     scenario = "";
   endtask
 
@@ -866,6 +895,8 @@ module zae_tb;
     wait_idle();
     errors_close_behind_refused();
 
+    errors_blocked_port();
+
     // full completion ring
     $display("errors: full completion ring");
     host.configure(12, host.zone_base_of(12), 1000);
@@ -935,16 +966,16 @@ module zae_tb;
   endtask
 
   // stripe close to first completion at the ports (R4)
-  function automatic void check_close_bound(logic [15:0] tag, int zone, int waiting);
+  function automatic void check_close_bound(logic [15:0] tag, int zone, int waiting, int stripe = 0);
     realtime latency;
     realtime bound;
 
     // Allow one channel period for the acknowledgment port register and three core periods
     // for its synchronizer, because the 7-cycle bound counts from the core side of the FIFO.
-    latency = complete_time[tag] - stripe_ack_time[stripe_key(zone, 0)];
+    latency = complete_time[tag] - stripe_ack_time[stripe_key(zone, stripe)];
     bound = (7 + 3 + waiting) * core_period + ch_period;
-    $display("review: zone %0d stripe 0 completion %0.1f ns after its last acknowledgment, limit %0.1f ns",
-             zone, latency, bound);
+    $display("review: zone %0d stripe %0d completion %0.1f ns after its last acknowledgment, limit %0.1f ns",
+             zone, stripe, latency, bound);
     if (latency > bound)
       bench_error($sformatf("zone %0d completion %0.1f ns after its stripe closed, limit %0.1f ns", zone, latency, bound));
   endfunction
@@ -1030,6 +1061,26 @@ module zae_tb;
     wait_idle();
     check_close_bound(first_tag, 1, 1);
     check_close_bound(second_tag, 2, 1);
+
+    // two stripes of one zone closing in one cycle, parity of each held on its own channel
+    $display("review: stripes 0 and 1 of one zone closing together");
+    unit_hold[unit_key(3, 0, PARITY_UNIT)] = 1;
+    unit_hold[unit_key(3, 1, PARITY_UNIT)] = 1;
+    host.append(3, 2 * DATA_UNITS);
+    first_tag = host.last_tag;
+    host.close_zone(3);
+    wait_sent();
+    wait_unit_seen(3, 0, PARITY_UNIT);
+    wait_unit_seen(3, 1, PARITY_UNIT);
+    wait_ch_cycles(200);
+    @(negedge ch_clk);
+    unit_hold.delete(unit_key(3, 0, PARITY_UNIT));
+    unit_hold.delete(unit_key(3, 1, PARITY_UNIT));
+    wait_idle();
+    if (stripe_ack_time[stripe_key(3, 0)] != stripe_ack_time[stripe_key(3, 1)])
+      bench_error($sformatf("parity acknowledgments of zone 3 taken at %0.1f ns and %0.1f ns, expected together",
+                            stripe_ack_time[stripe_key(3, 0)], stripe_ack_time[stripe_key(3, 1)]));
+    check_close_bound(first_tag, 3, 0, 1);
 
     // slot reused by another zone at the same stripe number, old acknowledgments late
     $display("review: slot reuse with late acknowledgments");
