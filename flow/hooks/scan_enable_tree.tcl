@@ -6,8 +6,9 @@
 # repair could undo. This hook, run after the chains are stitched, builds a
 # balanced tree instead: leaf buffers at the centres of groups of nearby SCE
 # pins, and each level above them grouped the same way, up to the port's net.
-# The nets of the two lowest levels are marked dont_touch, so that repair
-# keeps them as built; the cells are zse_* and the nets zse_*.
+# Repair may still size or buffer the tree, whose nets are not dont_touch:
+# repair_timing stopped on ODB-0373 when it buffered next to one in run r3.
+# The cells are zse_* and the nets zse_*.
 
 set ::zse_block [ord::get_db_block]
 set ::zse_dbu [$::zse_block getDbUnitsPerMicron]
@@ -187,13 +188,6 @@ foreach item $zse_items {
 }
 foreach iterm $zse_driver {
   $iterm connect $zse_net
-}
-# Keep the two lowest levels as built, and leave the few long nets above them
-# to repair_design, whose repeaters suit a wire of a millimetre or more
-foreach net $::zse_nets {
-  if { [regexp {^zse_[12]_} [$net getName]] } {
-    set_dont_touch [get_nets [$net getName]]
-  }
 }
 global_connect
 puts "Scan enable: $zse_sinks loads of [$zse_net getName] on $::zse_count buffers in $zse_level_index levels,\

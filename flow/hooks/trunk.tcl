@@ -250,10 +250,6 @@ proc zae_gate_leaves { clock gates } {
       } else {
         set cell [zae_cell $::zae_gate_master [$gate getName]_zc$part $x $y]
         [$cell findITerm GATE] connect $enable
-
-        # Open the scan enable leaf to the copy, and to repair, which may
-        # need to buffer it for the added loads
-        $test_enable setDoNotTouch 0
         [$cell findITerm SCE] connect $test_enable
         set net [zae_net ztrunk_${clock}_g${index}_$part]
         [$cell findITerm GCLK] connect $net
