@@ -463,12 +463,13 @@ the tree is balanced by construction. Fifteen drop columns hold equal shares
 of the registers, and each column splits at the spine into a north and a south
 drop, about 30 drops in all, each split again where its estimated load would
 pass 190 fF (wire taken at 0.155 fF per um, the flow's figure for met4 and
-met5). A clock gate takes the place of a drop: the gate is cloned once for
-each group of its leaf buffers, each copy sits at its group's centre with the
-gate's enable and test enable, and drives at most about 50 fF, where an
-``sdlclkp_4`` at ss is about as fast as a drop's ``clkbuf_16`` at its limit.
-A gated register thus also sees six levels. Each SRAM clock pin has a leaf
-buffer of its own next to the pin (design review R9). Every net above the leaf
+met5). A clock gate takes the place of a leaf buffer: the gate is cloned
+once for each group of at most 15 of its registers and about 50 fF, each copy
+sits at its group's centre with the gate's enable and test enable, and hangs
+on a drop as a leaf buffer does. The enable is then checked against a clock
+only one stage ahead of the registers, and a gated register also sees six
+levels. Each SRAM clock pin has a leaf buffer of its own next to the pin
+(design review R9). Every net above the leaf
 buffers is a trunk net, with a double-width rule on met4 and met5, and the
 global router gives trunk nets only those two layers.
 

@@ -1,4 +1,4 @@
-Trunk probes t1 to t7
+Trunk probes t1 to t9
 =====================
 
 What was run
@@ -71,6 +71,18 @@ Latencies in ns from the ``core_clk`` port at ss; slews in ns.
      - 3.512 to 4.043
      - 3.505 to 4.010
      - 0.493 (spine; 223 spine, 76 feed, 24 step and 6 root cells)
+   * - t8
+     - gates cloned at the leaf level, at most 15 registers and 50 fF a copy
+     - 3.377 to 3.893
+     - 3.241 to 3.772
+     - 3.283 to 3.712
+     - 0.483 (spine); 0.302 at gated register clock pins
+   * - t9
+     - t8 with at most 12 registers and 40 fF a copy
+     - 3.306 to 4.123
+     - 3.171 to 3.994
+     - 3.159 to 3.959
+     - 0.524 (feed); 0.259 at gated register clock pins
 
 What was decided
 ----------------
@@ -85,6 +97,16 @@ What was decided
   1 ns late. Cloning the gate at the drop level (t5, t6) makes gated and
   ungated registers equal in stages, and a gate copy at about 50 fF is as fast
   as a drop's ``clkbuf_16`` at its limit. t6 went into run r2.
+- Run r2 (t6's tree) put the clock gates' enable checks 1.3 ns ahead of the
+  registers' clocks, and its worst path at global route was an enable
+  (-0.777 ns). t8 moves the gates down to the leaf level: skew 0.65 ns and
+  insertion 3.89 ns, the best of the probes, with 1,274 gate copies and the
+  enable checked one stage ahead of the registers. Its gated clock pins
+  reach 0.30 ns against the 0.22 ns leaf limit. t9's smaller copies spread
+  the drops' loads and made skew worse (0.96 ns), so t8 went into run r3.
+  The probes do not repair timing, so the enable nets, which now reach up to
+  about 20 copies each, were left unbuffered here (worst enable slack
+  -15.7 ns in t8 before repair).
 - In every probe the root, step and feed levels, whose nets each span about
   1.1 mm, have the worst slews (0.45 to 0.55 ns against 0.40 ns). t7 cut
   their loads to four a net and lowered the limit, and the slews stayed at
@@ -100,3 +122,4 @@ Not done
 No probe repairs timing or routes in detail, and the probes do not see the
 double-width rule, so sign-off's extracted figures will differ. Skew under
 0.6 ns and trunk slews under 0.40 ns were not reached in any probe.
+t8 and t9 ran with two threads.

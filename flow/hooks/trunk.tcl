@@ -26,7 +26,7 @@ set ::zae_leaf_limit 70.0
 set ::zae_leaf_fanout 15
 set ::zae_trunk_fanout 10
 set ::zae_gate_limit 50.0
-set ::zae_gate_fanout 8
+set ::zae_gate_fanout 15
 set ::zae_clone_count 0
 
 set ::zae_trunk_nets {}
@@ -210,15 +210,14 @@ proc zae_take_sinks { clock } {
   return [list $net $gates $sinks]
 }
 
-# Give every gated net its leaf buffers, cloning the gate for each group of
-# leaves; return the clock inputs of the gates and their clones
-# A gate or clone stands in for a drop: it sits at the centre of its leaf
-# group and drives at most about 50 fF, where an sdlclkp_4 at ss is about as
-# fast as a drop's clkbuf_16 at its limit, so that a gated register sees the
-# same stages as an ungated one. Each clone takes the gate's enable and test
-# enable. Hanging all leaves on the one gate gave gates with many registers up
-# to 2.3 ns of extra latency, and a gate beside the spine with its own drops
-# put gated registers 0.6 ns after the others (trunk probes t1 to t4).
+# Clone each clock gate for each group of its registers; return the clock
+# inputs of the gates and their copies
+# A gate or copy stands in for a leaf buffer: it sits at the centre of at most
+# 15 registers and about 50 fF, and hangs on a drop, so that a gated register
+# sees the same six levels as an ungated one and the enable is checked
+# against a clock only one stage ahead of the registers. Each copy takes the
+# gate's enable and test enable. Gates at the drop level left the enable
+# paths 1.3 ns of clock to make up (run r2).
 proc zae_gate_leaves { clock gates } {
   set inputs {}
   set index 0
@@ -235,32 +234,31 @@ proc zae_gate_leaves { clock gates } {
         lappend gated [list $iterm $x $y $::zae_register_input]
       }
     }
-    set leaves [zae_leaves $gated ${clock}_g${index}]
     set part 0
-    foreach group [zae_groups $leaves $::zae_gate_fanout $::zae_gate_limit "" ""] {
+    foreach group [zae_groups $gated $::zae_gate_fanout $::zae_gate_limit "" ""] {
       lassign [zae_centroid $group] x y
+      set name zleaf_${clock}_g${index}_$part
       if { $part == 0 } {
         set cell $gate
         $cell setLocation [expr { $x - [$::zae_gate_master getWidth] / 2 }] \
           [expr { $y - [$::zae_gate_master getHeight] / 2 }]
         $cell setPlacementStatus PLACED
         set net $gated_net
-        $net rename ztrunk_${clock}_g${index}_0
+        $net rename $name
         $net setSigType CLOCK
       } else {
         set cell [zae_cell $::zae_gate_master [$gate getName]_zc$part $x $y]
         [$cell findITerm GATE] connect $enable
         [$cell findITerm SCE] connect $test_enable
-        set net [zae_net ztrunk_${clock}_g${index}_$part]
+        set net [zae_net $name]
         [$cell findITerm GCLK] connect $net
         incr ::zae_clone_count
       }
-      foreach leaf $group {
-        [lindex $leaf 0] connect $net
+      foreach register $group {
+        set iterm [lindex $register 0]
+        $iterm disconnect
+        $iterm connect $net
       }
-      lappend ::zae_trunk_nets $net
-      puts [format "Trunk: gate %s part %d drives %d loads, about %.0f fF" \
-        [$gate getName] $part [llength $group] [zae_load $group $x $y]]
       lappend inputs [list [$cell findITerm CLK] $x $y $::zae_gate_input]
       incr part
     }
@@ -271,7 +269,7 @@ proc zae_gate_leaves { clock gates } {
 
 # Cut sinks into drop columns by x, split each at the spine, and drive each half-drop
 # SRAM clock pins get a leaf buffer each, since they stand apart from the registers.
-proc zae_drops { clock sinks columns spine_y } {
+proc zae_drops { clock sinks columns spine_y gate_inputs } {
   set sorted [lsort -integer -index 1 $sinks]
   set count [llength $sorted]
   set inputs {}
@@ -280,9 +278,25 @@ proc zae_drops { clock sinks columns spine_y } {
     set last [expr { $count * ($column + 1) / $columns - 1 }]
     set members [lrange $sorted $first $last]
     set drop_x [lindex [zae_centroid $members] 0]
+
+    # Take the gates that stand between this column's neighbours
+    set low -1e12
+    set high 1e12
+    if { $column > 0 } {
+      set low [expr { ([lindex $sorted [expr { $first - 1 }] 1] + [lindex $sorted $first 1]) / 2.0 }]
+    }
+    if { $column < $columns - 1 } {
+      set high [expr { ([lindex $sorted $last 1] + [lindex $sorted [expr { $last + 1 }] 1]) / 2.0 }]
+    }
     foreach side {n s} {
       set registers {}
       set leaves {}
+      foreach item $gate_inputs {
+        if { [lindex $item 1] >= $low && [lindex $item 1] < $high \
+            && ($side == "n") == ([lindex $item 2] >= $spine_y) } {
+          lappend leaves $item
+        }
+      }
       foreach item $members {
         if { ($side == "n") != ([lindex $item 2] >= $spine_y) } {
           continue
@@ -316,8 +330,7 @@ set east_x [expr { ($middle_x + $core_right) / 2 }]
 
 # Build the core leaves, gates and drops
 lassign [zae_take_sinks core_clk] core_net core_gates core_sinks
-set core_loads [concat [zae_gate_leaves core $core_gates] \
-  [zae_drops core $core_sinks 15 $spine_y]]
+set core_loads [zae_drops core $core_sinks 15 $spine_y [zae_gate_leaves core $core_gates]]
 
 # Drive each spine quarter from the centre of its half
 set quarters [dict create wo {} wi {} ei {} eo {}]
@@ -371,8 +384,7 @@ lassign [zae_take_sinks ch_clk] channel_net channel_gates channel_sinks
 set pin_box [[$::zae_block findBTerm ch_clk] getBBox]
 set pin_x [expr { $core_right - [zae_um 6] }]
 set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-set channel_loads [concat [zae_gate_leaves ch $channel_gates] \
-  [zae_drops ch $channel_sinks 4 $pin_y]]
+set channel_loads [zae_drops ch $channel_sinks 4 $pin_y [zae_gate_leaves ch $channel_gates]]
 set channel_spines [zae_drive $channel_loads ztrunk_ch_s $pin_x $pin_y]
 set channel_roots [zae_drive $channel_spines ztrunk_ch_r $pin_x $pin_y]
 foreach item $channel_roots {
