@@ -19,6 +19,7 @@ ORFS_PLACE_IN    = flow/hooks/global_place.tcl flow/hooks/dout1_buffers.tcl flow
                    flow/hooks/place.tcl
 ORFS_CTS_IN      = flow/cts.tcl flow/hooks/trunk.tcl flow/hooks/post_cts.tcl
 ORFS_ROUTE_IN    = flow/hooks/global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/detail_route.tcl
+ORFS_FINAL_IN    = flow/names.tcl
 
 # Stamp each stage's inputs by content
 # make compares dates, and a fresh checkout gives every file a new date. The
@@ -31,7 +32,8 @@ ZAE_STAMP_LOG := $(shell python3 scripts/stamp.py $(ORFS_STAMPS)/views.sha scrip
   python3 scripts/stamp.py $(ORFS_STAMPS)/floorplan.sha $(ORFS_FLOORPLAN_IN); \
   python3 scripts/stamp.py $(ORFS_STAMPS)/place.sha $(ORFS_PLACE_IN); \
   python3 scripts/stamp.py $(ORFS_STAMPS)/cts.sha $(ORFS_CTS_IN); \
-  python3 scripts/stamp.py $(ORFS_STAMPS)/route.sha $(ORFS_ROUTE_IN))
+  python3 scripts/stamp.py $(ORFS_STAMPS)/route.sha $(ORFS_ROUTE_IN); \
+  python3 scripts/stamp.py $(ORFS_STAMPS)/final.sha $(ORFS_FINAL_IN))
 endif
 
 .PHONY: views synth floorplan place cts grt route final gds layout place-ci check-floorplan
@@ -78,8 +80,11 @@ $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb
 
 final: $(ORFS_RESULTS)/6_final.odb
 
-$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_route.odb
-	$(ORFS_MAKE) do-finish
+# The fill step's database gets its net names mended before the final report
+$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_route.odb $(ORFS_STAMPS)/final.sha
+	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/names.tcl RUN_LOG_NAME_STEM=6_1_names
+	$(ORFS_MAKE) do-6_final.sdc do-6_report elapsed
 
 gds: $(ORFS_RESULTS)/6_final.gds
 
