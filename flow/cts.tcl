@@ -10,6 +10,9 @@ load_design 3_place.odb 3_place.sdc
 # balances gated branches only coarsely.
 source $::env(ZAE_FLOW_DIR)/hooks/trunk.tcl
 
+# Buffer the nets that repair_design leaves alone
+source $::env(ZAE_FLOW_DIR)/hooks/net_repair.tcl
+
 # Legalize the new clock cells
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

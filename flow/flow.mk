@@ -17,7 +17,7 @@ ORFS_FLOORPLAN_IN = flow/hooks/pins.tcl flow/hooks/scan.tcl flow/hooks/macros.tc
 ORFS_PLACE_IN    = flow/hooks/global_place.tcl flow/hooks/dout1_buffers.tcl flow/hooks/scan_stitch.tcl \
                    flow/hooks/scan_enable_tree.tcl \
                    flow/hooks/place.tcl
-ORFS_CTS_IN      = flow/cts.tcl flow/hooks/trunk.tcl flow/hooks/post_cts.tcl
+ORFS_CTS_IN      = flow/cts.tcl flow/hooks/trunk.tcl flow/hooks/net_repair.tcl flow/hooks/post_cts.tcl
 ORFS_ROUTE_IN    = flow/hooks/global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/detail_route.tcl
 ORFS_FINAL_IN    = flow/names.tcl
 
