@@ -4,8 +4,8 @@ Runs
 One row per run of the flow. Slack is setup slack at the slow corner (ss,
 1.60 V, 100 C, 5% OCV and 4% aging late, 0.40/0.45 ns uncertainty) with ideal
 clocks and placement parasitics unless the row says otherwise. Hold is not
-judged before the clock tree, and no run has reached detailed routing, so
-the DRC column is empty. Utilization follows the plan's definition (cell and
+judged before the clock tree. From r2 on, the figures are sign-off's, with
+extracted parasitics and propagated clocks, unless the row says otherwise. Utilization follows the plan's definition (cell and
 macro area over the core area).
 
 .. list-table::
@@ -95,9 +95,6 @@ macro area over the core area).
      - 45,967 before the tree
      - not measured
 
-Records: ``p1_p3_first_placement.rst`` (p1 to p4), ``p5_stock_tree.rst`` (p5
-and p6).
-
    * - r1
      - clean-checkout ``make signoff``: global route with the plan's trunks and
        stitched chains; detailed routing stopped on a bad router option and was
@@ -111,4 +108,21 @@ and p6).
      - not reached
      - 63,550 placed with taps
      -
+   * - r2
+     - clean-checkout ``make signoff`` to GDS and a whole ``signoff run``
+       (SIGNOFF FAIL, see record)
+     - -0.617 at sign-off (ss, extracted, propagated clocks; clock gate
+       enables in ``u_alloc``)
+     - met at sign-off
+     - -2.776 at sign-off
+     - +0.078 (ff), 1,478 hold buffers
+     - 0
+     - 0 (sign-off deck), 1 met4 short in the router's check
+     - 70,829 placed with taps, fill and 18,201 diodes
+     - 49.66%
+@@R3ROW@@
 
+Records, by title: "First placements on the designed floorplan" (p1 to p4),
+"Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
+trunks", "Trunk probes t1 to t9", "r2: first routed block and whole sign-off
+run"@@R3REC@@, and "Project checks seen to fail".

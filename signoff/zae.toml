@@ -99,3 +99,9 @@ reason = "A valid watch counts up from 3 and reaches 7 only through 6, where the
 module = "zae_reset_sync"
 text = ["assign rst_n = test_mode ? rst_in_n : stage[1];"]
 reason = "test_mode is 0 in functional use and only scan shift sets it; the bypass is exercised by the scan shift simulation of the final netlist (tests/run_scan_shift.sh)."
+
+# Reserved inputs
+[[allow]]
+what = "unread_input"
+names = ["ch0_ack_tdata[31]", "ch1_ack_tdata[31]", "ch2_ack_tdata[31]", "ch3_ack_tdata[31]"]
+reason = "bit 31 of an acknowledgment is reserved and ignored (interface specification, section Channel ports)"
