@@ -120,9 +120,32 @@ macro area over the core area).
      - 0 (sign-off deck), 1 met4 short in the router's check
      - 70,829 placed with taps, fill and 18,201 diodes
      - 49.66%
-@@R3ROW@@
+   * - r3
+     - commit 1f91c49 built in stages in one folder (see record), whole
+       ``signoff run``: SIGNOFF FAIL, only on rows no longer needed and on
+       slack, clocks, electrical, structure and rtl
+     - -0.032 (2 endpoints)
+     - met
+     - -0.033
+     - +0.071 (ff), 472 and 141 hold buffers
+     - 0
+     - 0, router clean
+     - 68,426 placed with taps, fill and diodes
+     - 50.21%
+   * - r4
+     - r3's placement, commit 39e8d1b from the tree stage, whole
+       ``signoff run``: SIGNOFF FAIL on routing and antenna, open on rtl,
+       slack, clocks, electrical and record
+     - -0.233 (5 endpoints, gate copy enables)
+     - met
+     - -0.705
+     - +0.080 (ff), 471 and 243 hold buffers
+     - 0
+     - 0, 1 met4 short in the router's check
+     - 68,989 placed with taps, fill and diodes
+     - 50.25%
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
 trunks", "Trunk probes t1 to t9", "r2: first routed block and whole sign-off
-run"@@R3REC@@, and "Project checks seen to fail".
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", and "Project checks seen to fail".
