@@ -72,3 +72,18 @@ max = 2658500
 [[goal]]
 figure = "bench_beats_per_kcycle"
 min = 995
+
+# Outline at the starting utilization of 45%
+# Cells after scan insertion take about 0.71 to 0.77 mm2 and the macros
+# 2.658 mm2, so 45% of the core gives a die of about 7.6 to 7.8 mm2.
+[[goal]]
+figure = "die_area_um2"
+min = 7500000
+max = 7900000
+
+# A strip of about 3:1
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.7
+max = 3.4
