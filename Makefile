@@ -41,7 +41,7 @@ cases:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
-function: views
+function: sram-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 	tests/run_fifo.sh
 	tests/run_xprop.sh

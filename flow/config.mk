@@ -50,20 +50,23 @@ export ADDER_MAP_FILE :=
 # Floorplan: die, core and the macro rows, in um
 # The rows sit up to 3.2 um off the plan, so that each port 1 edge cuts its 6.9 um
 # global-routing cell within about 0.8 um of the cell boundary.
-export DIE_AREA  = 0 0 4540 1530
-export CORE_AREA = 10 10 4530 1520
-export ZAE_PARITY_X     = 640 1383.1 2126.2 2869.3
+export DIE_AREA  = 0 0 5000 1530
+export CORE_AREA = 10 10 4990 1520
+export ZAE_PARITY_X     = 680 1463.1 2246.2 3029.3
 export ZAE_RING_X       = 100
 export ZAE_PARITY_SOUTH = 42.78
 export ZAE_PARITY_NORTH = 1468.34
 export ZAE_RING_SOUTH   = 41.8
 export ZAE_RING_NORTH   = 1470
 export ZAE_MACRO_HALO   = 10
+
+# The three relays are fenced at the middle of the strip, in the centre channel
+export ZAE_RELAY_BOX    = 2350 540 2650 980
 export ZAE_SNAP_LIMIT   = 1.0
 
 # Floorplan: targets held by scripts/check_floorplan.py
 export ZAE_UTILIZATION     = 45
-export ZAE_UTILIZATION_TOL = 5
+export ZAE_UTILIZATION_TOL = 2
 export ZAE_DOUT1_REACH     = 100
 export ZAE_PIN_LAYER       = met3
 

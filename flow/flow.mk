@@ -36,9 +36,9 @@ ZAE_STAMP_LOG := $(shell python3 scripts/stamp.py $(ORFS_STAMPS)/views.sha scrip
   python3 scripts/stamp.py $(ORFS_STAMPS)/final.sha $(ORFS_FINAL_IN))
 endif
 
-.PHONY: views synth floorplan place cts grt route final gds layout place-ci check-floorplan
+.PHONY: sram-views synth floorplan place cts grt route final gds layout place-ci check-floorplan
 
-views: $(ORFS_WORK)/views.done
+sram-views: $(ORFS_WORK)/views.done
 
 $(ORFS_WORK)/views.done: $(ORFS_STAMPS)/views.sha
 	python3 scripts/make_views.py
