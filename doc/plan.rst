@@ -377,11 +377,14 @@ on every stripe in every bench run.
 Floorplan
 ---------
 
-The die is 4540 x 1530 um, with the core 10 um inside it (6.83 mm2 of core).
-Utilization is the standard-cell area after scan insertion plus the macro
-area, over the core area. The ten macros take 2.658 mm2 (8 x 683.1 x 416.54
-um and 2 x 479.78 x 397.5 um). With about 0.44 mm2 of cells, utilization is
-45%, the starting utilization.
+The die is 5000 x 1530 um (7.65 mm2, aspect 3.27), with the core 10 um inside
+it (7.52 mm2 of core). Utilization is the standard-cell area after scan
+insertion plus the macro area, over the core area. The ten macros take
+2.658 mm2 (8 x 683.1 x 416.54 um and 2 x 479.78 x 397.5 um). The first
+synthesis gives about 0.73 to 0.77 mm2 of cells after scan insertion, so the
+die was widened from the first floorplan of 4540 x 1530 um (which was sized for
+0.44 mm2 and came out at 50% in run r4) to bring utilization back to the
+starting 45%. The project's floorplan check holds it to 45% within 2 points.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +399,7 @@ um and 2 x 479.78 x 397.5 um). With about 0.44 mm2 of cells, utilization is
      - x 100, top edge at y 1470
      - MX
    * - Parity columns c0 to c3, south row
-     - x 640, 1383.1, 2126.2, 2869.3, y 40
+     - x 680, 1463.1, 2246.2, 3029.3, y 40
      - R0
    * - Parity columns c0 to c3, north row
      - same x, top edge at y 1470
@@ -404,14 +407,19 @@ um and 2 x 479.78 x 397.5 um). With about 0.44 mm2 of cells, utilization is
 
 The even group is columns c0 and c1 (``u_even_b0`` to ``b3``), the odd group
 c2 and c3 (``u_odd_b0`` to ``b3``), with bits 63:0 in the south row. Both rows
-turn port 1 to the centre channel, which is 597 um high and holds the parity
+turn port 1 to the centre channel, which is 592 um high and holds the parity
 logic next to its macros and the 128-bit path. Port 0 pins face the die edge
-and are reached through the 60 um gaps between macros and a 40 um channel
-along each long edge. Intake, allocator and tracker sit in the west 640 um.
+and are reached through the 100 um gaps between macros and a 40 um channel
+along each long edge. Intake, allocator and tracker sit in the west 680 um.
 Dispatch, the staging and acknowledgment FIFOs and the channel clock tree fill
-the east 968 um, each channel in the band of its pins. The data path, the
-drain path and the acknowledgment path each get one ``zae_relay`` stage near x
-= 2260, so that no register-to-register wire is longer than about 2.4 mm.
+the east 1268 um, each channel in the band of its pins. The data path, the
+drain path and the acknowledgment path each get one ``zae_relay`` stage,
+planned near the middle of the strip so that no register-to-register wire is
+longer than about 2.6 mm. The placer puts the relays 1 to 1.8 mm east of the
+middle, next to the dispatch (run r4). A placement fence at the middle stopped
+global placement with GPL-0305, because the placer counted 630,527 um2 of
+fixed cells into the 132,000 um2 fence, so the relays are placed freely and
+their paths are judged by the placed timing (run records, r5).
 
 Pins are on the west and east edges only. The west edge holds about 290 pins
 (commands, data, completions, core clock, reset and test), the east edge about
@@ -499,10 +507,15 @@ Sizes and margins
      - Budget
      - Basis
    * - Placed standard cells
-     - about 35,000
-     - Staging FIFOs about 2,100 per entry over four channels, allocator 6k,
-       parity 5k, tracker 4k, dispatch 3.5k, intake and mapper 2.5k, tree,
-       ``dout1`` buffers and repair 3.5k
+     - about 38,000 synthesized and 46,000 placed at ``STAGE_DEPTH`` 4
+       (35,000 planned at first)
+     - Synthesis of run r4 gave 38,219 cells with the macros: tracker
+       11,567 (4,000 planned), staging FIFOs 2,409 each over four channels,
+       allocator 4,037, parity 4,001, dispatch 2,801, mapper 1,675, relays
+       1,618, acknowledgment FIFOs 1,060, generation 910, intake 766.
+       Placement adds about 10,300 buffers, tie cells and scan enables
+       (47,140 cells placed in run r4), and the tree stage adds the clock
+       buffers and gate copies
    * - ``STAGE_DEPTH``
      - legal 4 to 12, set to 4
      - Set at the first synthesis to come nearest 35,000 placed cells. The

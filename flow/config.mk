@@ -59,9 +59,6 @@ export ZAE_PARITY_NORTH = 1468.34
 export ZAE_RING_SOUTH   = 41.8
 export ZAE_RING_NORTH   = 1470
 export ZAE_MACRO_HALO   = 10
-
-# The three relays are fenced at the middle of the strip, in the centre channel
-export ZAE_RELAY_BOX    = 2350 540 2650 980
 export ZAE_SNAP_LIMIT   = 1.0
 
 # Floorplan: targets held by scripts/check_floorplan.py

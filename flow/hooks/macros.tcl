@@ -96,23 +96,3 @@ foreach row {south north} {
 }
 puts "Macros: $blockages soft blockages over gaps and edge channels"
 
-# Fence the relays at the middle of the strip
-# The data, drain and acknowledgment relays each split a wire of about 2.5 mm.
-# Left free, the placer pulled them 1 to 1.8 mm east beside the dispatch (run r4).
-lassign $::env(ZAE_RELAY_BOX) relay_x1 relay_y1 relay_x2 relay_y2
-set relay_region [odb::dbRegion_create $block zae_relays]
-$relay_region setRegionType EXCLUSIVE
-odb::dbBox_create $relay_region [expr { round($relay_x1 * $dbu) }] [expr { round($relay_y1 * $dbu) }] \
-  [expr { round($relay_x2 * $dbu) }] [expr { round($relay_y2 * $dbu) }]
-set relay_group [odb::dbGroup_create $relay_region zae_relays]
-set relay_cells 0
-foreach inst [$block getInsts] {
-  if { [regexp {^u_relay_(data|drain|ack)[/.]} [string map {\\ ""} [$inst getName]]] } {
-    $relay_group addInst $inst
-    incr relay_cells
-  }
-}
-puts "Macros: $relay_cells relay cells fenced in $::env(ZAE_RELAY_BOX) um"
-if { $relay_cells == 0 } {
-  utl::error FLW 924 "No relay cells found to fence."
-}

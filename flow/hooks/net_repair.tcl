@@ -119,6 +119,14 @@ foreach net $znr_nets {
     set items $next
     set master $::znr_upper_master
   }
+
+  # Drive the top level from a strong root beside the original driver
+  # Left on the driver itself, a tree's top level saw 7.05 ns (run r4).
+  if { [llength $driver] == 1 } {
+    lassign [znr_center [lindex $driver 0]] x y
+    set root [znr_buffer $::znr_upper_master zfan${znr_tree}_root $x $y [lmap item $items { lindex $item 0 }]]
+    set items [list [list $root $x $y]]
+  }
   foreach item $items {
     [lindex $item 0] connect $net
   }

@@ -22,11 +22,11 @@ set ::zae_gate_input 4.0
 set ::zae_register_input 2.4
 set ::zae_macro_input 6.9
 set ::zae_trunk_limit 190.0
-set ::zae_leaf_limit 70.0
+set ::zae_leaf_limit 60.0
 set ::zae_leaf_fanout 15
 set ::zae_trunk_fanout 10
-set ::zae_gate_limit 50.0
-set ::zae_gate_fanout 15
+set ::zae_gate_limit 30.0
+set ::zae_gate_fanout 9
 set ::zae_clone_count 0
 
 set ::zae_trunk_nets {}
