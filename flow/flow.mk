@@ -14,11 +14,12 @@ ORFS_RTL         = design.json $(shell python3 -c 'import json; print(" ".join(j
 ORFS_SYNTH_IN    = $(ORFS_RTL) flow/config.mk flow/zae.sdc flow/grade.tcl $(ORFS_WORK)/views.done
 ORFS_FLOORPLAN_IN = flow/hooks/pins.tcl flow/hooks/scan.tcl flow/hooks/macros.tcl flow/hooks/tapcell.tcl \
                     flow/hooks/pdn.tcl flow/pins/west.txt flow/pins/east.txt
-ORFS_PLACE_IN    = flow/hooks/global_place.tcl flow/hooks/dout1_buffers.tcl flow/hooks/scan_stitch.tcl \
+ORFS_PLACE_IN    = flow/hooks/global_place.tcl flow/hooks/dout1_buffers.tcl flow/hooks/sram_input_buffers.tcl flow/hooks/scan_stitch.tcl \
                    flow/hooks/scan_enable_tree.tcl \
                    flow/hooks/place.tcl
 ORFS_CTS_IN      = flow/cts.tcl flow/hooks/trunk.tcl flow/hooks/net_repair.tcl flow/hooks/post_cts.tcl
-ORFS_ROUTE_IN    = flow/hooks/global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/detail_route.tcl
+ORFS_ROUTE_IN    = flow/hooks/global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/trunk_guides.tcl \
+                   flow/hooks/detail_route.tcl
 ORFS_FINAL_IN    = flow/names.tcl
 
 # Stamp each stage's inputs by content

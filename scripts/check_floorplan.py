@@ -16,7 +16,7 @@ except ImportError:
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df")
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__(e)?df")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(clk)?buf_")
-FLOW_ADDED = re.compile(r"^(input|output|place|wire|rebuffer|split|clone|hold|clkbuf_|clkload|delaybuf)\d|_dout1_buf_\d+$")
+FLOW_ADDED = re.compile(r"^(input|output|place|wire|rebuffer|split|clone|hold|clkbuf_|clkload|delaybuf)\d|_dout1_buf_\d+$|_in_buf_[a-z0-9_]+$")
 PARITY = re.compile(r"u_parity\.u_(even|odd)_b([0-3])\.u_macro$")
 RING = re.compile(r"u_completion\.u_ring_(lo|hi)\.u_macro$")
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")

@@ -29,7 +29,7 @@ def main():
     parser = argparse.ArgumentParser(description="List every wire segment of the clock trunk nets and judge layer and width.")
     parser.add_argument("odb", help="routed database")
     parser.add_argument("--allowance", type=float, default=2.0,
-                        help="longest met1 to met3 pin-access piece excused, in um (default 2.0)")
+                        help="longest met1 to met3 piece counted as part of a via stack to a pin, in um (default 2.0)")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks"), help="report folder")
     arguments = parser.parse_args()
 
@@ -91,7 +91,7 @@ def main():
         layer = tech.findLayer(name)
         needed[name] = 2 * layer.getWidth()
         say(f"{name}: minimum width {um(layer.getWidth()):.3f} um, trunk width {um(needed[name]):.3f} um")
-    say(f"pin-access allowance {arguments.allowance:.3f} um on {', '.join(ACCESS_LAYERS)}")
+    say(f"via stacks to pins: pieces up to {arguments.allowance:.3f} um on {', '.join(ACCESS_LAYERS)}")
 
     # Walk the wire of each trunk net
     rows = []
@@ -148,7 +148,7 @@ def main():
                 touches_via = any(gap(rect, via) == 0 for via in vias)
                 near_pin = any(gap(rect, pin) <= allowance for pin in pins)
                 if length <= allowance and touches_via and near_pin:
-                    verdict = "excused, pin access"
+                    verdict = "via stack at a pin"
                     excused += 1
                 else:
                     verdict = f"FAIL, {layer} piece of {um(length):.3f} um"
@@ -170,8 +170,9 @@ def main():
         lengths = ", ".join(f"{layer} {um(length):.1f}" for layer, length in sorted(by_layer.items())) or "none"
         say(f"{name:<24} {count:8d} {via_count:6d}  {lengths}")
     say()
-    say(f"{len(rows)} segments on {len(trunk_nets)} trunk nets, {excused} excused as pin access "
-        f"(allowance {arguments.allowance:.3f} um)")
+    say(f"{len(rows)} pieces on {len(trunk_nets)} trunk nets; {excused} met1 to met3 pieces of at most "
+        f"{arguments.allowance:.3f} um that touch a via within that distance of a pin are counted as parts of "
+        f"via stacks to the pins, not as trunk segments")
 
     # List every segment in the report only
     lines.append("")
