@@ -5,9 +5,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
 # Rename nets that share a cell's name
-# The trunk step and the scan enable tree name each new net after the cell
-# that drives it, which odb allows, but Verilog keeps wires and instances in
-# one namespace, and the final netlist would not read back (run r2).
+# odb allows a net and a cell of one name, but Verilog keeps wires and
+# instances in one namespace, and the final netlist of run r2 did not read
+# back. The tree and scan enable steps now name their nets NAME_net, so this
+# is a guard that should rename nothing.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -98,7 +98,7 @@ proc zse_level { items master fanout limit input_cap level } {
     lassign [zse_centroid $group] x y
     set name zse_${level}_$index
     set inst [odb::dbInst_create $::zse_block $master $name]
-    set net [odb::dbNet_create $::zse_block $name]
+    set net [odb::dbNet_create $::zse_block ${name}_net]
     if { $inst == "NULL" || $net == "NULL" } {
       utl::error FLW 960 "Scan enable cell or net $name exists already."
     }

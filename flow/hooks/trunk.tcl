@@ -43,7 +43,7 @@ proc zae_center { iterm } {
 }
 
 proc zae_net { name } {
-  set net [odb::dbNet_create $::zae_block $name]
+  set net [odb::dbNet_create $::zae_block ${name}_net]
   if { $net == "NULL" } {
     utl::error FLW 920 "Clock net $name exists already."
   }
@@ -244,7 +244,7 @@ proc zae_gate_leaves { clock gates } {
           [expr { $y - [$::zae_gate_master getHeight] / 2 }]
         $cell setPlacementStatus PLACED
         set net $gated_net
-        $net rename $name
+        $net rename ${name}_net
         $net setSigType CLOCK
       } else {
         set cell [zae_cell $::zae_gate_master [$gate getName]_zc$part $x $y]

@@ -49,7 +49,7 @@ proc zg_guide { net layer via_layer col_low row_low col_high row_high { term 0 }
 # Collect the horizontal trunk nets with their pin cells
 set zg_nets {}
 foreach net [$zg_block getNets] {
-  if { ![regexp {^ztrunk_(core|ch)_(r|m|f|s)[a-z]*_[0-9]+$} [$net getName]] } {
+  if { ![regexp {^ztrunk_(core|ch)_(r|m|f|s)[a-z]*_[0-9]+_net$} [$net getName]] } {
     continue
   }
   set pins {}
