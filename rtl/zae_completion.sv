@@ -56,10 +56,13 @@ module zae_completion
   // The stripes of a slot's window are consecutive from the oldest one,
   // so only the oldest stripe number is kept. Sent and done masks are
   // indexed by die, so that channel c only touches bits c, c+4, c+8, c+12.
+  // Keep the masks packed, since synthesis widened them as a memory into two
+  // words of eight entries, whose flops entry_done[word][bit] took the names
+  // of other RTL bits and failed the netlist-to-RTL check
   logic [ENTRIES-1:0]            entry_valid;
   logic [OFFSET_W-1:0]           entry_end [ENTRIES];
-  logic [15:0]                   entry_sent [ENTRIES];
-  logic [15:0]                   entry_done [ENTRIES];
+  logic [ENTRIES-1:0][15:0]      entry_sent;
+  logic [ENTRIES-1:0][15:0]      entry_done;
   logic [ENTRIES-1:0]            entry_sealed;
   logic [ENTRIES-1:0]            entry_failed;
 
