@@ -6,6 +6,14 @@ set ::clock_tree_built 1
 source $::env(ZAE_SDC)
 set_propagated_clock [all_clocks]
 
+# Bound the test inputs into core_clk by the shift cycle as well
+# The flow leaves scan_en free, and through the clock gate copies' test enables
+# it reached 6,247 core_clk endpoints at 12.5 ns (run r5's first global route),
+# which repair could not meet and which held back the functional paths.
+# Sign-off holds scan_en at 0 in func and times it at the 40 ns shift cycle in
+# shift, so 40 ns is the bound that sign-off also applies.
+set_max_delay 40.0 -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
+
 # Estimate clock wire as met4, since every net above the leaf buffers is a
 # met4 and met5 trunk; the platform's met3 figure put about 0.5 ns more on
 # the tree in run r1 than global-route estimates did
