@@ -415,11 +415,13 @@ Dispatch, the staging and acknowledgment FIFOs and the channel clock tree fill
 the east 1268 um, each channel in the band of its pins. The data path, the
 drain path and the acknowledgment path each get one ``zae_relay`` stage,
 planned near the middle of the strip so that no register-to-register wire is
-longer than about 2.6 mm. The placer puts the relays 1 to 1.8 mm east of the
-middle, next to the dispatch (run r4). A placement fence at the middle stopped
+longer than about 2.6 mm. The placer puts the relays 1 to 2 mm east of the
+middle, next to the dispatch (runs r4 and r5), so the wire from the west end
+to a relay is about 3 to 3.6 mm. A placement fence at the middle stopped
 global placement with GPL-0305, because the placer counted 630,527 um2 of
-fixed cells into the 132,000 um2 fence, so the relays are placed freely and
-their paths are judged by the placed timing (run records, r5).
+fixed cells into the 132,000 um2 fence. The relays are therefore placed
+freely, and the placed timing of run r5 leaves at least 1.4 ns of setup slack
+on every path into and out of them (run records, r5).
 
 Pins are on the west and east edges only. The west edge holds about 290 pins
 (commands, data, completions, core clock, reset and test), the east edge about
@@ -449,7 +451,7 @@ along the strip in quarters, each step a ``clkbuf_16`` or a pair of them:
      - Net
    * - Root
      - at the west pin
-     - met5 to the west quarter point (about 1.1 mm)
+     - met5 to the west quarter point (about 1.25 mm)
    * - Step
      - at the west quarter point
      - met5 to the middle of the strip
@@ -464,7 +466,7 @@ along the strip in quarters, each step a ``clkbuf_16`` or a pair of them:
      - met4 north or south to the leaf buffers
    * - Leaf
      - ``clkbuf_8`` at the centre of its sinks
-     - at most 15 sinks and about 70 fF, on met1 to met4
+     - at most 15 sinks and about 60 fF, on met1 to met4
 
 Every path from the pin to a register crosses the same six levels, so that
 the tree is balanced by construction. Fifteen drop columns hold equal shares
@@ -472,19 +474,30 @@ of the registers, and each column splits at the spine into a north and a south
 drop, about 30 drops in all, each split again where its estimated load would
 pass 190 fF (wire taken at 0.155 fF per um, the flow's figure for met4 and
 met5). A clock gate takes the place of a leaf buffer: the gate is cloned
-once for each group of at most 15 of its registers and about 50 fF, each copy
+once for each group of at most 9 of its registers and about 30 fF, each copy
 sits at its group's centre with the gate's enable and test enable, and hangs
 on a drop as a leaf buffer does. The enable is then checked against a clock
 only one stage ahead of the registers, and a gated register also sees six
 levels. Each SRAM clock pin has a leaf buffer of its own next to the pin
 (design review R9). Every net above the leaf
-buffers is a trunk net, with a double-width rule on met4 and met5, and the
-global router gives trunk nets only those two layers.
+buffers is a trunk net, with a double-width rule on met4 and met5. The global
+router is given met4 and met5 for trunk nets but left most horizontal trunk
+nets on met1 to met3 in run r4, so after global routing every root, step,
+feed and spine net gets route guides of its own: one met5 row for its run,
+met4 from that row to each pin and a via stack in the pin's routing cell.
+Nets that overlap along the strip take different rows. The drop nets keep
+the global router's guides.
+
+The leaf and gate limits are set for the clock pins. A ``sdlclkp_4`` gives
+about 150 ps at tt into 46 fF and 0.22 ns at ss into about 40 fF, so its
+copies are cut at 30 fF of estimated load (run r4's copies at 50 fF reached
+181 ps at tt). A ``clkbuf_8`` reaches 0.22 ns at ss near 75 fF, so leaf
+groups are cut at 60 fF.
 
 The root, step and feed nets each span about a quarter of the strip, which
-alone is about 175 fF of wire, so their loads, which stand together, are cut
-by fanout only; those three levels are where the 0.40 ns clock transition is
-tightest.
+alone is about 193 fF of wire at the 4980 um core, so their loads, which stand
+together, are cut by fanout only. Those three levels are where the 0.40 ns
+clock transition is tightest, since a ``clkbuf_16`` reaches it near 255 fF.
 
 ``ch_clk`` has a short trunk of the same kind from its east pin: a root cell
 at the pin drives spine cells beside it, which drive the drops and the
@@ -495,7 +508,11 @@ The SRAM views limit ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns of
 transition, which no cell meets, and each ``dout`` pin to 27.6 fF. The flow
 works on run-time copies of the views without that transition limit, the SDC
 sets the block's own limit, and those pins are listed for sign-off with their
-reason. Every ``dout1`` pin gets a buffer within 100 um.
+reason. Every ``dout1`` pin gets a buffer within 100 um, and every SRAM input
+pin (``din0``, ``addr0``, ``addr1``, ``wmask0``, ``csb0``, ``csb1``, ``web0``)
+a ``buf_2`` 15 um outside the halo. The views carry no antenna gate area,
+the run-time views give each input 0.06 um2, and a long wire into such a pin
+took up to 57 diodes in run r4.
 
 Sizes and margins
 -----------------

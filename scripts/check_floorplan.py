@@ -20,6 +20,7 @@ FLOW_ADDED = re.compile(r"^(input|output|place|wire|rebuffer|split|clone|hold|cl
 PARITY = re.compile(r"u_parity\.u_(even|odd)_b([0-3])\.u_macro$")
 RING = re.compile(r"u_completion\.u_ring_(lo|hi)\.u_macro$")
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
+INPUT_REACH = 40.0
 
 failures = []
 
@@ -295,6 +296,32 @@ def main():
             if distance > reach:
                 problems.append(f"{inst.getName()}/{iterm.getMTerm().getName()}: buffer {distance / dbu:.1f} um away")
     report("dout1", problems, f"{checked} dout1 pins, each within {settings['ZAE_DOUT1_REACH']} um of its buffer")
+
+    # Buffers next to the SRAM input pins
+    # Each drives the pin alone from just outside the halo, so that the pin's
+    # stub stays short for the antenna rule.
+    input_pins = re.compile(r"^(din0|addr0|addr1|wmask0|csb0|csb1|web0)(\[\d+\])?$")
+    problems = []
+    checked = 0
+    for inst in macros:
+        for iterm in inst.getITerms():
+            if not input_pins.match(iterm.getMTerm().getName()) or iterm.getNet() is None:
+                continue
+            checked += 1
+            drivers = [driver for driver in iterm.getNet().getITerms() if driver.isOutputSignal()]
+            others = [load for load in iterm.getNet().getITerms() if load.isInputSignal() and load != iterm
+                      and not load.getInst().getMaster().getName().startswith("sky130_fd_sc_hd__diode")]
+            if len(drivers) != 1 or others or not BUFFER.match(drivers[0].getInst().getMaster().getName()):
+                problems.append(f"{inst.getName()}/{iterm.getMTerm().getName()}: not driven by a buffer of its own")
+                continue
+            _, pin_x, pin_y = iterm.getAvgXY()
+            _, driver_x, driver_y = drivers[0].getAvgXY()
+            distance = abs(driver_x - pin_x) + abs(driver_y - pin_y)
+            if distance > INPUT_REACH * dbu:
+                problems.append(f"{inst.getName()}/{iterm.getMTerm().getName()}: buffer {distance / dbu:.1f} um away")
+    if checked == 0:
+        problems.append("no SRAM input pins found")
+    report("inputs", problems, f"{checked} SRAM input pins, each driven by a buffer of its own within {INPUT_REACH} um")
 
     if failures:
         print(f"check_floorplan: FAIL ({', '.join(failures)})")
