@@ -19,6 +19,7 @@ help:
 	@echo "make synth, floorplan, place, cts, grt, route, final, gds   the flow stages"
 	@echo "make place-ci  the CI placement variant"
 	@echo "make ci        what CI runs"
+	@echo "make views     hand-off views of the routed block, read back once"
 	@echo "make signoff   the whole sign-off run"
 
 # lint and build the RTL
@@ -54,7 +55,7 @@ ci: function place-ci
 
 # Build the block to GDS, run the sign-off and then the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
-signoff: layout
+signoff: layout views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
 	scripts/own_checks.sh $(ORFS_RESULTS)/6_final.odb --spef-dir build/signoff/full/parasitics || status=1; \
@@ -63,6 +64,7 @@ signoff: layout
 	exit $$status
 
 clean:
-	rm -rf build/rtl build/signoff
+	rm -rf build/rtl build/signoff build/views/handoff build/views/work
 
 include flow/flow.mk
+include flow/views.mk

@@ -1,0 +1,461 @@
+Langen-ZAE integration notes
+============================
+
+Langen-ZAE (``zae``) is a flat sky130hd block with ten SRAM macros. It takes
+append commands and data from the host write buffer on its west edge and
+sends units of 4 KiB to four flash channel controllers on its east edge. It
+runs on two asynchronous clocks, ``core_clk`` at 80 MHz and ``ch_clk`` at
+85 MHz. This note gives you what you need to place the block in the chip,
+power, clock, reset and test it, and read its hand-off views. The behaviour
+at the ports is specified in the interface specification.
+
+The block is not signed off yet (see What is open). The layout figures below
+come from run r4, the last routed database, which was built at the earlier
+outline of 4540 x 1530 um. They will be replaced by the figures of the
+release run.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - (0, 0) to (5000, 1530) um, 7.65 mm2, aspect ratio 3.27
+   * - Core
+     - (10, 10) to (4990, 1520) um
+   * - Orientation
+     - R0 as delivered, with the west edge towards the host write buffer
+       and the east edge towards the channel controllers
+   * - Source
+     - ``flow/config.mk`` at commit 830cccc
+
+Run r4 is 4540 um wide. The new outline keeps the height of 1530 um and the
+core margin of 10 um, so the pin and supply strap heights below stay as they
+are, and the east edge moves from x = 4540 um to x = 5000 um.
+
+Pins
+----
+
+Every signal pin is a met3 rectangle 0.30 um high and 1.0 um long, flush with
+the die edge. Each edge is divided evenly over the core height, in the order
+of ``flow/pins/west.txt`` and ``flow/pins/east.txt`` from south to north, with
+one empty slot between groups. That gives a pitch of 5.27 um on the west edge
+(283 pins) and 1.90 um on the east edge (790 pins). The long sides carry no
+pins.
+
+.. list-table:: West edge, south to north
+   :header-rows: 1
+
+   * - Group
+     - Pins, in order
+     - Count
+     - y (um)
+   * - Commands
+     - ``cmd_tdata[0]`` to ``[63]``, ``cmd_tvalid``, ``cmd_tready``
+     - 66
+     - 13.26 to 355.98
+   * - Completions
+     - ``cpl_tdata[0]`` to ``[63]``, ``cpl_tvalid``, ``cpl_tready``
+     - 66
+     - 366.18 to 708.90
+   * - Clock, reset and test
+     - ``scan_in[0]`` to ``[7]``, ``scan_en``, ``test_mode``, ``core_rst_n``,
+       ``core_clk``, ``scan_out[0]`` to ``[7]``
+     - 20
+     - 719.10 to 819.06
+   * - Append data
+     - ``wdata_tdata[0]`` to ``[127]``, ``wdata_tvalid``, ``wdata_tready``,
+       ``wdata_tlast``
+     - 131
+     - 829.94 to 1514.70
+
+.. list-table:: East edge, south to north
+   :header-rows: 1
+
+   * - Group
+     - Pins, in order
+     - Count
+     - y (um)
+   * - Channel 0
+     - see below
+     - 197
+     - 11.22 to 383.18
+   * - Channel 1
+     - see below
+     - 197
+     - 387.26 to 759.22
+   * - Channel clock and reset
+     - ``ch_clk``, ``ch_rst_n``
+     - 2
+     - 763.30, 764.66
+   * - Channel 2
+     - see below
+     - 197
+     - 768.74 to 1140.70
+   * - Channel 3
+     - see below
+     - 197
+     - 1144.78 to 1516.74
+
+Within each channel ``N`` the pins run ``chN_tdata[0]`` to ``[127]``,
+``chN_tuser[0]`` to ``[31]``, ``chN_tlast``, ``chN_tvalid``, ``chN_tready``,
+``chN_ack_tdata[0]`` to ``[31]``, ``chN_ack_tvalid``, ``chN_ack_tready``.
+This is the channel controllers' pin order. Give each controller its pins in
+the same order and at the same heights, facing the block, so that every
+channel connects by straight met3 wires.
+
+``core_clk`` is at y = 776.90 um on the west edge, and ``ch_clk`` at
+y = 763.30 um on the east edge. The exact place of every pin is in
+``zae.lef``.
+
+Keep-outs and halo
+------------------
+
+The abstract blocks nwell, pwell, li1 and met1 to met5 over the whole width
+of the block, from y = 10.64 um to y = 1518 um, since the block uses met5 for
+its supply straps and clock trunks. Route nothing across the block. Keep a
+halo of 10 um along the west and east edges free of your cells, so that you
+can reach every met3 pin along its own track and bring your met5 supply
+straps up to the block's strap ends. The block draws nothing within 10.6 um
+of its south and north edges, so other blocks may abut there.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS`` (1.60 V at ss), which also
+feeds the SRAMs' ``vccd1`` and ``vssd1``. Supply enters only at the ends of
+the horizontal met5 straps, on the west and east edges, and nowhere else. The
+pins are those strap ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Pin size (um)
+     - Heights (um)
+     - Pins
+   * - ``VSS``
+     - met5
+     - 1.6 x 1.6
+     - 23.68 + 27.2 k, k = 0 to 54
+     - 55 on each edge
+   * - ``VDD``
+     - met5
+     - 1.6 x 1.6
+     - 37.28 + 27.2 k, k = 0 to 54
+     - 55 on each edge
+
+met5 is the top metal of the kit, so there is no layer to come down from.
+Run your own met5 straps at these heights and widths and join them end to end
+with the block's straps on both edges.
+
+The static drop limit is 2% per rail at ss (32 mV), shared between the block
+and the chip, since their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Basis
+   * - Block power at ss
+     - 171.2 mW, about 107 mA per rail
+     - run r4 sign-off, with 5 mW per 512x32 and 3 mW per 256x32 SRAM
+   * - Drop inside the block
+     - 0.96% (15.3 mV)
+     - run r4 sign-off at 4540 um, every strap end held at the supply
+   * - Drop expected at 5000 um
+     - about 1.06% (17 mV)
+     - the straps are 10% longer at the same current
+   * - Share taken by the block
+     - 1.2% (19.2 mV)
+     - the expected drop with margin
+   * - Share left to you
+     - 0.8% (12.8 mV)
+     - from the supply to every strap end, at the block's current
+
+The block's figure assumes that all 220 strap ends are fed, from both edges,
+and that the ends of one net sit at the same voltage. If you feed one edge
+only, the drop across the 5 mm straps is far larger than the block's share.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Functional period
+     - Shift period
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - west, y = 776.90 um
+     - 12.5 ns (80 MHz)
+     - 40 ns
+     - 0.40 / 0.05 ns
+   * - ``ch_clk``
+     - east, y = 763.30 um
+     - 11.764 ns (85 MHz)
+     - 40 ns
+     - 0.45 / 0.05 ns
+
+The clocks are asynchronous to each other, and the block carries every
+crossing between them. Each clock enters at its pin only. ``core_clk`` runs on
+a met5 and met4 trunk from the west pin to the middle of the strip, and
+``ch_clk`` on a short trunk in the east region.
+
+The port budgets, 5.0 ns on the west edge and 5.5 ns on the east edge, count
+from the mean clock arrival at the block's registers. Your tree must
+therefore reach the block's clock pin earlier than the registers on your side
+of the interface by the block's mean insertion delay, and your timing must
+allow for the skew among the block's port registers.
+
+.. list-table:: Insertion delay and skew, run r4
+   :header-rows: 1
+
+   * - Figure
+     - ``core_clk``
+     - ``ch_clk``
+     - Source
+   * - Mean arrival at the registers, ss
+     - 3.549 ns
+     - 1.528 ns
+     - sign-off
+   * - Mean arrival, tt and ff
+     - 1.957 ns and 1.285 ns
+     - 0.838 ns and 0.565 ns
+     - sign-off
+   * - Latest arrival at a register or SRAM clock pin, ss
+     - 4.218 ns (target 4.0 ns)
+     - 1.823 ns
+     - project clock check
+   * - Skew over every register and SRAM clock pin, ss
+     - 0.935 ns (target 0.6 ns)
+     - 0.397 ns
+     - project clock check
+   * - Skew as sign-off measures it, ss
+     - 0.877 ns
+     -
+     - sign-off
+   * - Skew of the port registers about the mean, ss
+     - 0.473 ns (limit 0.5 ns)
+     -
+     - sign-off
+
+The ``core_clk`` figures at ss are those recorded in the run record "r4: net
+repair in the tree stage". The others come from the same run's clock check
+and sign-off report. All of them rest on the SRAMs' typical-only views and
+are estimates. Each Liberty view also carries the insertion of its corner as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on both clock pins, for
+your clock tree tool.
+
+Resets
+------
+
+``core_rst_n`` resets the ``core_clk`` domain and ``ch_rst_n`` the ``ch_clk``
+domain. Each is active low, asserted asynchronously and released inside the
+block through a two-flop synchronizer, so you may release it at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Requirement
+   * - Minimum length
+     - 16 periods of the slower clock, with both clocks running: 200 ns in
+       functional use
+   * - Order
+     - Either reset may be asserted alone, or both together, in any order
+       and overlap
+   * - While in reset
+     - ``cmd_tready`` and ``wdata_tready`` are low during a core reset,
+       ``chN_ack_tready`` during either reset, ``cpl_tvalid`` during a core
+       reset and ``chN_tvalid`` during a channel reset
+   * - Channel reset
+     - Each channel controller must drop the acknowledgments that it owes
+       when ``ch_rst_n`` is asserted, since that reset clears the block's
+       count of units in flight
+   * - Scan shift
+     - Both resets are held high, and ``test_mode`` bypasses the
+       synchronizers
+
+A core reset alone ends a unit that a channel has started with one abort
+beat, and a beat already offered on ``chN_`` stays offered until it is taken.
+A channel reset alone fails every unit sent and not yet acknowledged. The
+interface specification gives the full effect of each reset.
+
+Scan chains
+-----------
+
+Scan is full, with separate chains for each clock domain. Every chain port is
+on the west edge.
+
+.. list-table:: Chains of run r4
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+     - Ports
+   * - 0 to 5
+     - ``core_clk``
+     - 2,574, 2,573, 2,574, 2,574, 2,573, 2,574
+     - ``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[5]``
+   * - 6 and 7
+     - ``ch_clk``
+     - 700 and 700
+     - ``scan_in[6]``, ``[7]``, ``scan_out[6]``, ``[7]``
+
+To shift, hold ``scan_en`` and ``test_mode`` at 1 and both resets at 1, and
+run both clocks at 40 ns (25 MHz). ``test_mode`` enables every clock gate
+through its test input and bypasses the reset synchronizers. The scan ports
+have the same budget as the other west ports (5.0 ns), counted on
+``core_clk`` for chains 0 to 5 and on ``ch_clk`` for chains 6 and 7.
+``scan_en`` reaches about 16,900 scan flops through a buffer tree, so change
+it only with a full shift cycle before the next capture edge. In functional
+use tie ``scan_en`` and ``test_mode`` to 0. The order of every chain is
+written by the flow to ``scan_chains.txt`` in its reports folder.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the routed database
+(``6_final.odb``) into ``build/views/handoff``, and then reads each one back.
+It fails if a view cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``zae.gds``
+     - The layout, with the SRAMs' layout as referenced cells, top cell ``zae``
+   * - ``zae.lef``
+     - Abstract (``write_abstract_lef -bloat_occupied_layers``): pins, and an
+       obstruction on every layer that the block uses
+   * - ``zae_ss_100C_1v60.lib``, ``zae_tt_025C_1v80.lib``,
+       ``zae_ff_n40C_1v95.lib``
+     - Timing models of the ``func`` mode (``write_timing_model``), each
+       written in an OpenROAD session of its own, with the grade derates of
+       its corner
+   * - ``zae.v``, ``zae.pg.v``
+     - Final netlist without and with supply connections, fill and tap
+       cells left out
+   * - ``zae_ss_100C_1v60.spef``, ``zae_tt_025C_1v80.spef``,
+       ``zae_ff_n40C_1v95.spef``
+     - Parasitics at each extraction corner of sign-off, for ``zae.v``
+   * - ``zae_func.sdc``, ``zae_shift.sdc``
+     - The constraints of each mode as sign-off reads them, as plain SDC
+   * - ``zae_grade_ss_100C_1v60.sdc`` and the tt and ff files
+     - The grade derates of each corner
+   * - ``read_back.log``
+     - What the read-back found
+
+The parasitics are extracted afresh with the kit's OpenRCX rules (max at ss,
+nom at tt, min at ff) and the via resistances that sign-off uses. On run r4
+they were equal to sign-off's own. Names in ``zae.v`` hold ``/`` as part of a
+flat name, so the SPEF escapes each one (``u_alloc\/hold30215``).
+
+The SDC files name only the block's ports and cells. Their port delays use
+``-reference_pin`` on the register clock pin nearest the mean clock arrival
+at ss, as sign-off does, and the derates are left to the grade files. The
+grade derates are 5% early and late on cells and nets at every corner, with
+the late cell derate raised by 4% at ss for aging (1.092), and 10% each way on
+the SRAMs' typical-only arcs, aged in the same way at ss (1.144). Hold is
+checked unaged.
+
+To time the block flat at a corner, read it as follows. With these views
+OpenSTA gave the block's sign-off slack on run r4 exactly at ss, and within
+2 ps at tt and ff, where sign-off picks its own reference pins.
+
+.. code-block:: tcl
+
+   read_liberty sky130_fd_sc_hd__ss_100C_1v60.lib
+   read_liberty sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+   read_liberty sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+   read_verilog zae.v
+   link_design zae
+   read_spef zae_ss_100C_1v60.spef
+   read_sdc zae_func.sdc
+   read_sdc zae_grade_ss_100C_1v60.sdc
+
+Sign-off uses copies of the SRAM Liberty without the 0.04 ns transition limit
+on ``addr0``, ``addr1`` and ``wmask0``, which no cell meets. With the kit's
+files you will see those pins reported against that limit.
+
+Reading the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read one model per corner, each into its own corner or session. The models
+already hold the grade derates, so exclude the cell from your own derates
+(``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on
+``zae_<corner>/zae``). The SRAM arcs in them come from typical-only views, so
+every model is an estimate, and says so in its header.
+
+Each model is written with the input drivers of the SDC taken away, keeping
+their transitions, so that your own driver delay is not counted twice. Note
+these limits of the models:
+
+- A clock to output arc gives the late time only. For hold at your side of
+  the outputs, the earliest time is lower (in the header: 4.161 ns for
+  ``core_clk`` and 2.102 ns for ``ch_clk`` at ss on run r4).
+- The arcs take no credit for the clock path shared inside the block, so
+  output setup is slightly pessimistic.
+- At ff, the acknowledgment inputs of channel 3 miss hold by 4 ps when no
+  driver delay is added (they pass by 0.080 ns with the SDC's ``buf_2``
+  driver), so your driver and wire must add at least that much there.
+
+The read-back timed each model against the SDC's port budgets and compared it
+with flat timing of the routed block without input drivers. Each cell gives
+the model's slack first.
+
+.. list-table:: Worst port slack on run r4 (ns), model and flat
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - ss
+     - 1.078 and 1.078
+     - 0.067 and 0.067
+     - 2.368 and 2.588
+     - 0.898 and 0.712
+   * - tt
+     - 3.518 and 3.518
+     - 0.034 and 0.034
+     - 4.268 and 4.360
+     - 0.426 and 0.342
+   * - ff
+     - 4.441 and 4.441
+     - -0.004 and -0.004
+     - 4.988 and 5.051
+     - 0.260 and 0.203
+
+For the chip's sign-off, time the block flat with the netlist, SPEF, SDC and
+grade files, since that is how the block itself is signed off.
+
+What is open
+------------
+
+The block is not signed off. These items stand open on run r4 and are listed
+with their figures in ``signoff/pending``:
+
+- Setup at ss in ``func`` misses by 0.233 ns on 5 clock gate enables in
+  ``u_alloc`` (TNS -0.705 ns).
+- ``core_clk`` insertion is 4.218 ns and skew 0.935 ns, against 4.0 ns and
+  0.6 ns, and register clock pins reach 181 ps at tt against 150 ps.
+- 1,167 pins are over the 0.75 ns transition at ss.
+- Two nets into ``u_ring_hi`` break the antenna rule, and one met4 short is
+  left at an SRAM.
+- 104 registers of the completion tracker are not proved equal to the RTL.
+
+The outline has grown to 5000 x 1530 um since run r4, and the release run
+will replace every layout figure in this note. The capture cycle of scan
+(``scan_en`` at 0 with ``test_mode`` at 1) is not a timed mode.
