@@ -167,3 +167,99 @@ plan later added the rows S1 to S6.
        are cleared only while both domains are in reset.
      - ``reset_both`` (assertion swept over the cycles of a transfer),
        ``reset_core``, ``reset_ch``
+
+Closure changes
+---------------
+
+The floorplan and clock-tree changes of the closure step (the 5000 x 1530 um
+outline, the lighter leaf buffers and gate copies, the own met5 guides of the
+horizontal trunk nets, the strong roots of the net-repair trees, the SRAM
+input buffers and the flow's 40 ns bound on the test inputs) were read once
+more against the requirements, the plan and the changed scripts by a reader
+who had no part in them. The rows C1 to C10 are its findings. "After r5"
+means the fix is in the scripts but no complete run has used it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The met5 supply straps repeat every 13.6 um, about two routing rows,
+       so a strap can fall where a trunk would sit inside its one-row
+       guide. Between 3 and 15 of 30 neighbouring rows cannot hold a
+       double-width trunk with its spacing.
+     - serious
+     - Each met5 trunk guide also covers the row above, which a neighbour
+       may share (after r5).
+     - not yet run
+   * - C2
+     - At the 4980 um core a quarter hop is about 193 fF of wire alone, so
+       the root, step and feed nets reach 200 to 238 fF by the estimate,
+       above the 190 fF limit, and co-located loads were cut by fanout
+       alone without a bound.
+     - serious
+     - Co-located loads of a fixed driver are cut until the estimate is at
+       most 240 fF, and the tree step stops with an error above that
+       (after r5).
+     - not yet run
+   * - C3
+     - The comment on the flow's 40 ns bound said sign-off times the test
+       inputs at the shift cycle, but sign-off holds them constant in both
+       modes, so the flow's bound is the only check on those paths.
+     - moderate
+     - The comment gives the tester's once-a-cycle change of ``scan_en`` as
+       the reason (after r5). The integration notes carry the rule for the
+       tester.
+     - not yet run
+   * - C4
+     - The row search of a root net starts at the clock pin's height, so a
+       pin far from the spine would run the root across the ring macro.
+     - moderate
+     - No change. ``core_clk`` enters at y = 777 um, within 12 um of the
+       spine, and the ``ch_clk`` trunk stays beside its east pin.
+     - runs r4 and r5 (trunk report)
+   * - C5
+     - The strong root of a net-repair tree drives whatever top level is
+       left after grouping, without a bound on its load or spread.
+     - moderate
+     - Open. Transitions left after routing go to the routed-database
+       repair.
+     - run r5 (electrical)
+   * - C6
+     - The plan gave the old leaf and gate-copy limits, the old root
+       length, no SRAM input buffers, and a relay wire length that the
+       placed relays do not keep.
+     - moderate
+     - The plan was brought in line with the scripts and the placed relays.
+     - plan (Floorplan, Clock trees)
+   * - C7
+     - The exemption for co-located loads also covered leaf and gate
+       groups, so a tight group could exceed 60 fF or 30 fF.
+     - minor
+     - The exemption applies only where the driver is fixed (after r5).
+     - not yet run
+   * - C8
+     - The drop nets keep the global router's guides, which the own guides
+       were written to replace for the horizontal nets.
+     - minor
+     - Open. The trunk report lists any drop segment off met4 and met5.
+     - run r5 (trunk report)
+   * - C9
+     - Nothing checked that the SRAM input buffers stay next to their pins
+       after legalization.
+     - minor
+     - The floorplan check holds each SRAM input pin to a buffer of its own
+       within 40 um. It fails run r4's placement and passes run r5's.
+     - ``scripts/check_floorplan.py``
+   * - C10
+     - The detailed router may put signal wire on met5, which is kept for
+       supply and clock trunks.
+     - minor
+     - Open. The floorplan check's layers section and the layer report
+       list every signal net with met5 wire.
+     - run r5 (layers)

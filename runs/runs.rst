@@ -144,8 +144,21 @@ macro area over the core area).
      - 0, 1 met4 short in the router's check
      - 68,989 placed with taps, fill and diodes
      - 50.25%
+   * - r5
+     - commit 830cccc from synthesis in one folder (see record), new
+       outline, whole ``signoff run --record``: SIGNOFF FAIL only on four
+       pending rows with nothing left to fail, open on slack, electrical
+       and antenna
+     - -0.261 (17 endpoints, gate copy enables)
+     - met
+     - -2.552
+     - +0.058 (ff), 437 and 4 hold buffers
+     - 0
+     - 0, 1 met5 spacing in the router's check, clean in sign-off
+     - 72,108 without taps and fill, with 18,704 diodes and the 10 SRAMs
+     - 45.2%
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
 trunks", "Trunk probes t1 to t9", "r2: first routed block and whole sign-off
-run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", and "Project checks seen to fail".
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", and "Project checks seen to fail".
