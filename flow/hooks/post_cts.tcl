@@ -10,8 +10,9 @@ set_propagated_clock [all_clocks]
 # The flow leaves scan_en free, and through the clock gate copies' test enables
 # it reached 6,247 core_clk endpoints at 12.5 ns (run r5's first global route),
 # which repair could not meet and which held back the functional paths.
-# Sign-off holds scan_en at 0 in func and times it at the 40 ns shift cycle in
-# shift, so 40 ns is the bound that sign-off also applies.
+# Sign-off holds scan_en constant in both modes, so it never times these
+# paths. The tester changes scan_en at most once a 40 ns shift cycle, which is
+# the bound that the constraints already give the paths into ch_clk.
 set_max_delay 40.0 -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
 
 # Estimate clock wire as met4, since every net above the leaf buffers is a

@@ -2,7 +2,7 @@
 
 # Trunk cells are ztrunk_*, leaf buffers zleaf_*, and every net above the leaf
 # buffers is a ztrunk_* net on met4 and met5. At the slow corner a clkbuf_16
-# keeps the 0.40 ns clock slew up to about 0.25 pF, which is about 1.2 mm of
+# keeps the 0.40 ns clock slew up to about 0.25 pF, which is about 1.3 mm of
 # met5 with its loads, so the trunk steps along the strip in quarters and each
 # net is split until its estimated load is under the limits below.
 set ::zae_block [ord::get_db_block]
@@ -22,6 +22,7 @@ set ::zae_gate_input 4.0
 set ::zae_register_input 2.4
 set ::zae_macro_input 6.9
 set ::zae_trunk_limit 190.0
+set ::zae_trunk_hard_limit 240.0
 set ::zae_leaf_limit 60.0
 set ::zae_leaf_fanout 15
 set ::zae_trunk_fanout 10
@@ -123,13 +124,15 @@ proc zae_groups { items fanout limit x y } {
     return [list $items]
   }
 
-  # Loads that stand together share one wire, which splitting cannot shorten,
-  # so they are cut by fanout alone
+  # Loads that stand together far from a fixed driver share one wire, which
+  # splitting cannot shorten, so they are cut until their pins fit the hard
+  # limit beside that wire. A quarter hop of 1245 um is about 193 fF alone.
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]
   set spread [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $items] <= $fanout && $spread <= [zae_um 40] } {
+  if { $x != "" && [llength $items] <= $fanout && $spread <= [zae_um 40] \
+      && [zae_load $items $driver_x $driver_y] <= $::zae_trunk_hard_limit } {
     return [list $items]
   }
   set result {}
@@ -178,6 +181,9 @@ proc zae_drive { loads name x y } {
     lappend ::zae_trunk_nets $net
     set load [zae_load $group $x $y]
     puts [format "Trunk: %s drives %d loads, about %.0f fF" ${name}_$index [llength $group] $load]
+    if { $load > $::zae_trunk_hard_limit && [llength $group] > 1 } {
+      utl::error FLW 925 "Trunk net ${name}_$index has about [format %.0f $load] fF, over $::zae_trunk_hard_limit fF."
+    }
     lappend inputs [list [$cell findITerm A] $x $y $::zae_trunk_input]
     incr index
   }
@@ -213,7 +219,7 @@ proc zae_take_sinks { clock } {
 # Clone each clock gate for each group of its registers; return the clock
 # inputs of the gates and their copies
 # A gate or copy stands in for a leaf buffer: it sits at the centre of at most
-# 15 registers and about 50 fF, and hangs on a drop, so that a gated register
+# 9 registers and about 30 fF, and hangs on a drop, so that a gated register
 # sees the same six levels as an ungated one and the enable is checked
 # against a clock only one stage ahead of the registers. Each copy takes the
 # gate's enable and test enable. Gates at the drop level left the enable

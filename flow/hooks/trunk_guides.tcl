@@ -7,7 +7,9 @@
 # its own: one met5 row for the run, met4 from that row to each pin, and a via
 # stack in the pin's cell. Nets that overlap along the strip take different
 # rows. Supply straps on met5 stand 13.6 um apart and leave 12 um between
-# them, room for two double-width trunks, so every row is used.
+# them, room for two double-width trunks, so every row is used. A strap can
+# still fall where a trunk would sit in its own 6.9 um row, so each met5
+# guide also covers the row above, which a neighbour may share.
 
 set zg_block [ord::get_db_block]
 set zg_tech [ord::get_db_tech]
@@ -102,7 +104,8 @@ foreach item [lsort -integer -decreasing -index 5 $zg_nets] {
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
-  zg_guide $net $zg_met5 $zg_met5 $col_low $chosen $col_high $chosen
+  set upper [expr { min($chosen + 1, [llength $::zg_ys] - 2) }]
+  zg_guide $net $zg_met5 $zg_met5 $col_low $chosen $col_high $upper
   foreach pin $pins {
     lassign $pin col row
     zg_guide $net $zg_li1 $zg_met1 $col $row $col $row 1
