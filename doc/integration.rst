@@ -9,10 +9,11 @@ runs on two asynchronous clocks, ``core_clk`` at 80 MHz and ``ch_clk`` at
 power, clock, reset and test it, and read its hand-off views. The behaviour
 at the ports is specified in the interface specification.
 
-The block is not signed off yet (see What is open). The layout figures below
-come from run r4, the last routed database, which was built at the earlier
-outline of 4540 x 1530 um. They will be replaced by the figures of the
-release run.
+The block is not signed off yet (see What is open). The power, drop and
+clock figures below come from run r5 (commit 830cccc), the first routed
+database at the locked outline. Where a figure is still from run r4, at the
+earlier outline of 4540 x 1530 um, the text says so. They will be replaced by
+the figures of the release run.
 
 Outline
 -------
@@ -32,9 +33,9 @@ Outline
    * - Source
      - ``flow/config.mk`` at commit 830cccc
 
-Run r4 is 4540 um wide. The new outline keeps the height of 1530 um and the
-core margin of 10 um, so the pin and supply strap heights below stay as they
-are, and the east edge moves from x = 4540 um to x = 5000 um.
+Run r4 was 4540 um wide. The locked outline keeps the height of 1530 um and
+the core margin of 10 um, so the pin and supply strap heights stay as they
+were, and the east edge moved from x = 4540 um to x = 5000 um (run r5).
 
 Pins
 ----
@@ -163,14 +164,11 @@ and the chip, since their drops add.
      - Value
      - Basis
    * - Block power at ss
-     - 171.2 mW, about 107 mA per rail
-     - run r4 sign-off, with 5 mW per 512x32 and 3 mW per 256x32 SRAM
+     - 181.5 mW, about 113 mA per rail
+     - run r5 sign-off, with 5 mW per 512x32 and 3 mW per 256x32 SRAM
    * - Drop inside the block
-     - 0.96% (15.3 mV)
-     - run r4 sign-off at 4540 um, every strap end held at the supply
-   * - Drop expected at 5000 um
-     - about 1.06% (17 mV)
-     - the straps are 10% longer at the same current
+     - 1.10% (17.6 mV) on VDD, 1.09% (17.4 mV) on VSS
+     - run r5 sign-off at 5000 um, every strap end held at the supply
    * - Share taken by the block
      - 1.2% (19.2 mV)
      - the expected drop with margin
@@ -215,41 +213,36 @@ therefore reach the block's clock pin earlier than the registers on your side
 of the interface by the block's mean insertion delay, and your timing must
 allow for the skew among the block's port registers.
 
-.. list-table:: Insertion delay and skew, run r4
+.. list-table:: Insertion delay and skew, run r5
    :header-rows: 1
 
    * - Figure
      - ``core_clk``
      - ``ch_clk``
      - Source
-   * - Mean arrival at the registers, ss
-     - 3.549 ns
-     - 1.528 ns
+   * - Mean arrival at the port registers, ss
+     - 3.767 ns
+     - 1.452 ns
      - sign-off
-   * - Mean arrival, tt and ff
-     - 1.957 ns and 1.285 ns
-     - 0.838 ns and 0.565 ns
+   * - Mean arrival at the port registers, tt and ff
+     - 2.057 ns and 1.356 ns
+     - 0.795 ns and 0.536 ns
      - sign-off
    * - Latest arrival at a register or SRAM clock pin, ss
-     - 4.218 ns (target 4.0 ns)
-     - 1.823 ns
+     - 4.576 ns (target 4.0 ns)
+     - 1.780 ns
      - project clock check
    * - Skew over every register and SRAM clock pin, ss
-     - 0.935 ns (target 0.6 ns)
-     - 0.397 ns
+     - 1.073 ns (target 0.6 ns)
+     - 0.448 ns
      - project clock check
-   * - Skew as sign-off measures it, ss
-     - 0.877 ns
-     -
-     - sign-off
    * - Skew of the port registers about the mean, ss
-     - 0.473 ns (limit 0.5 ns)
-     -
+     - 0.487 ns (limit 0.5 ns)
+     - 0.214 ns
      - sign-off
 
-The ``core_clk`` figures at ss are those recorded in the run record "r4: net
-repair in the tree stage". The others come from the same run's clock check
-and sign-off report. All of them rest on the SRAMs' typical-only views and
+The figures are those recorded in the run record "r5: outline at 45%, trunk
+guides and SRAM input buffers" and its sign-off report. All of them rest on the SRAMs' typical-only views and
 are estimates. Each Liberty view also carries the insertion of its corner as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on both clock pins, for
 your clock tree tool.
@@ -316,7 +309,9 @@ run both clocks at 40 ns (25 MHz). ``test_mode`` enables every clock gate
 through its test input and bypasses the reset synchronizers. The scan ports
 have the same budget as the other west ports (5.0 ns), counted on
 ``core_clk`` for chains 0 to 5 and on ``ch_clk`` for chains 6 and 7.
-``scan_en`` reaches about 16,900 scan flops through a buffer tree, so change
+``scan_en`` reaches about 16,900 scan flops and the test enables of about
+2,300 clock gate copies through a buffer tree, and no sign-off mode times
+its changes (the flow bounds them at 40 ns), so change
 it only with a full shift cycle before the next capture edge. In functional
 use tie ``scan_en`` and ``test_mode`` to 0. The order of every chain is
 written by the flow to ``scan_chains.txt`` in its reports folder.
@@ -444,18 +439,18 @@ grade files, since that is how the block itself is signed off.
 What is open
 ------------
 
-The block is not signed off. These items stand open on run r4 and are listed
-with their figures in ``signoff/pending``:
+The block is not signed off. These items stand open on run r5 and are listed
+with their figures in ``signoff/pending`` or in the README:
 
-- Setup at ss in ``func`` misses by 0.233 ns on 5 clock gate enables in
-  ``u_alloc`` (TNS -0.705 ns).
-- ``core_clk`` insertion is 4.218 ns and skew 0.935 ns, against 4.0 ns and
-  0.6 ns, and register clock pins reach 181 ps at tt against 150 ps.
-- 1,167 pins are over the 0.75 ns transition at ss.
-- Two nets into ``u_ring_hi`` break the antenna rule, and one met4 short is
-  left at an SRAM.
-- 104 registers of the completion tracker are not proved equal to the RTL.
+- Setup at ss in ``func`` misses by 0.261 ns on 17 endpoints, the enables
+  of clock gate copies in ``u_alloc`` (TNS -2.552 ns).
+- 3,112 pins are over the 0.75 ns transition at ss.
+- One net in ``u_parity`` breaks the antenna rule.
+- ``core_clk`` insertion is 4.576 ns and skew 1.073 ns, against 4.0 ns and
+  0.6 ns (project check). Register clock pins meet 150 ps at tt.
+- The hand-off views failed at the ss model's self-check on run r5, so the
+  worst port slack table and the scan chain table are still those of run
+  r4.
 
-The outline has grown to 5000 x 1530 um since run r4, and the release run
-will replace every layout figure in this note. The capture cycle of scan
-(``scan_en`` at 0 with ``test_mode`` at 1) is not a timed mode.
+The release run will replace every layout figure in this note. The capture
+cycle of scan (``scan_en`` at 0 with ``test_mode`` at 1) is not a timed mode.
