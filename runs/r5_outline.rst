@@ -131,8 +131,10 @@ Every other check passed, ``goals`` among them.
      - r5
    * - setup at ss in ``func``
      - -0.233 ns, 5 endpoints
-     - -0.261 ns, 17 endpoints, TNS -2.552 ns, worst
-       ``u_alloc/cmd_zone[2]`` to a gate copy of ``g_zone[1].dynamic_gate``
+     - -0.261 ns, 17 endpoints, TNS -2.552 ns: 7 enables of gate copies in
+       ``u_alloc`` (worst ``u_alloc/cmd_zone[2]`` to a copy of
+       ``g_zone[1].dynamic_gate``) and the D pins of
+       ``u_completion/committed[22..31]`` (worst -0.209 ns)
    * - hold, worst corner
      - +0.080 ns
      - +0.058 ns (ff)
@@ -218,17 +220,33 @@ Hand-off views
 
 ``make -j2 views`` wrote the GDS, the abstract LEF, both netlists, the SPEF
 of all three corners, both mode SDC files and the tt model, and then failed
-at the ss model, so nothing was read back. The views script checks the
-derated timing that it writes into the model against the derates themselves::
+at the ss model. The views script checks the derated timing that it writes
+into a model against the derates themselves::
 
     views: liberty: as sign-off: setup -0.261 ns, TNS -2.552 ns, hold 0.250 ns
     views: liberty: derated 567647 delays: setup -0.261 ns, hold 0.073 ns
     views: liberty: FAIL the annotated tns slack -1.277 ns differs from -2.443 ns
 
-The worst slack agrees and the total does not, so some failing endpoints see
-other delays through the annotation than through the derates. The cause was
-not found in this session. On run r4's database the same check agreed within
-2 ps.
+Cells with two arc sets between one pin pair (mux select and xor inputs,
+about 14,000 instances here) get one SDF ``IOPATH`` line per set without an
+input edge, and reading the SDF back applies the last line to both sets, so
+one direction lost its derated delays. On ``u_completion/_15737_``
+(``mux2i_1``, S to Y) the rise went from 0.444 to 0.301 ns, which moved eight
+of the ten ``u_completion/committed[22..31]`` endpoints to passing. Run r4
+agreed only because no such arc lay on a failing path. The views script now
+merges those lines into one line per input edge (commit after this record).
+The view recipes of ``flow/views.mk``, run by hand on r5's final database in
+a separate folder with the fixed script, then wrote every view and read each
+back::
+
+    model_ss_100C_1v60: model against flat timing: input_setup 0.467 (written 0.466), input_hold 0.074 (written 0.073), output_setup 0.981 (written 1.496), output_hold 0.922 (written 0.736)
+    parasitics_ss_100C_1v60: zae_func.sdc and zae_grade_ss_100C_1v60.sdc: setup -0.261 (written -0.261), tns -2.552 (written -2.552), hold 0.250 (written 0.250)
+    supplies: zae.pg.v: 72108 instances (zae.v 72108), supply pins VSS 144206, VDD 144206, 0 unconnected
+    gds: zae.gds: top cell zae, extent (0.00, 0.00) to (5000.00, 1530.00) um
+
+The ss model's output setup is 0.515 ns more pessimistic than flat timing
+(0.22 ns on r4), which fits the model's lack of credit for the shared clock
+path now that the insertion is longer; this was not looked at further.
 
 .. image:: r5_routed.png
 
@@ -239,4 +257,3 @@ Not done
   stand as routed.
 - The detailed router's last met5 spacing fault and the one antenna net were
   not looked at further.
-- The hand-off views failed at the ss model (above), so none was read back.

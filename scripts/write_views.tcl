@@ -167,15 +167,113 @@ proc sdf_name {name} {
   return [string map {\\/ /} $name]
 }
 
+# Find the pin pairs that carry more than one arc set, in the order write_sdf writes them
+# A mux select or xor input has a positive and a negative unate arc set to its
+# output, and write_sdf gives each an IOPATH without an input edge. read_sdf
+# puts every such IOPATH on all the arc sets of the pair, so the last one wins
+# and the other sense loses its delays. The order is that of the timing
+# graph's edges, the same for every instance of a cell, so one instance of
+# each cell is read.
+proc shared_iopaths {} {
+  set shared [dict create]
+  set seen [dict create]
+  set instances [sta::leaf_instance_iterator]
+  while {[$instances has_next]} {
+    set instance [$instances next]
+    set cell [$instance liberty_cell]
+    if {$cell eq "NULL" || [dict exists $seen [$cell name]]} continue
+    dict set seen [$cell name] 1
+    set pairs [dict create]
+    set pins [$instance pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {![$pin is_load]} continue
+      foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+          set edge [$edges next]
+          set to [$edge to_pin]
+          if {![$to is_driver] || [$to instance] ne $instance} continue
+          dict lappend pairs [list [$pin port_name] [$to port_name]] \
+            [lmap arc [$edge timing_arcs] { list [$arc from_edge_name] [$arc to_edge_name] }]
+        }
+        $edges finish
+      }
+    }
+    $pins finish
+    dict for {pair arc_sets} $pairs {
+      if {[llength $arc_sets] > 1} {
+        dict set shared [$cell name] $pair $arc_sets
+      }
+    }
+  }
+  $instances finish
+  return $shared
+}
+
+# Merge the IOPATHs of one pin pair into one IOPATH for each input edge
+proc merge_iopaths {celltype pair arc_sets lines} {
+  lassign $pair from to
+  if {[llength $lines] != [llength $arc_sets]} {
+    fail "$celltype has [llength $arc_sets] arc sets from $from to $to, the SDF [llength $lines] IOPATHs"
+  }
+  set delays [dict create]
+  foreach arcs $arc_sets line $lines {
+    if {![regexp {^(\s*)\(IOPATH \S+ \S+ (.*)\)\s*$} $line -> indent values]} {
+      fail "cannot read the IOPATH $line"
+    }
+    set triples [regexp -all -inline {\([^()]*\)} $values]
+    foreach arc $arcs {
+      lassign $arc input output
+      if {[dict exists $delays $input $output]} {
+        fail "$celltype has two arc sets from $input $from to $output $to"
+      }
+      dict set delays $input $output [lindex $triples [expr {[llength $triples] == 1 ? 0 : $output eq "fall"}]]
+    }
+  }
+  set merged {}
+  foreach input {rise fall} edge {posedge negedge} {
+    if {![dict exists $delays $input]} continue
+    set values [lmap output {rise fall} {
+      expr {[dict exists $delays $input $output] ? [dict get $delays $input $output] : "()"}
+    }]
+    lappend merged "${indent}(IOPATH ($edge $from) $to [join $values])"
+  }
+  return $merged
+}
+
+# Scale every triple of an IOPATH or INTERCONNECT line
+proc scale_line {line early late} {
+  set pieces {}
+  set start 0
+  foreach {whole low typical high} [regexp -all -inline -indices \
+      {\(([-+0-9.eE]*):([-+0-9.eE]*):([-+0-9.eE]*)\)} $line] {
+    lappend pieces [string range $line $start [expr {[lindex $whole 0] - 1}]]
+    set values {}
+    foreach range [list $low $typical $high] scale [list $early 1.0 $late] {
+      set text [string range $line {*}$range]
+      if {$text ne ""} {
+        set text [format %.6f [expr {$text * $scale}]]
+      }
+      lappend values $text
+    }
+    lappend pieces "([join $values :])"
+    set start [expr {[lindex $whole 1] + 1}]
+  }
+  lappend pieces [string range $line $start end]
+  return [join $pieces ""]
+}
+
 # Scale every cell and wire delay of an SDF by its derate
 # Early factors go to the minimum and late factors to the maximum of each
 # triple. Timing checks are left out, since grade.tcl derates no check.
-proc scale_sdf {factors source target} {
+proc scale_sdf {factors shared source target} {
   set input [open $source]
   set output [open $target w]
   set celltype ""
   set skip 0
   set scaled 0
+  set held [dict create]
   while {[gets $input line] >= 0} {
     if {$skip > 0} {
       incr skip [expr {[regexp -all {\(} $line] - [regexp -all {\)} $line]}]
@@ -186,42 +284,43 @@ proc scale_sdf {factors source target} {
       continue
     }
     regexp {^\s*\(CELLTYPE\s+"([^"]+)"\)} $line -> celltype
-    if {[regexp {^(\s*\(INSTANCE )(.*)(\)\s*)$} $line -> head name tail]} {
-      set line "$head[sdf_name $name]$tail"
-    } elseif {[regexp {^(\s*\(INTERCONNECT )(\S+) (\S+)( .*)$} $line -> head from to tail]} {
-      set line "$head[sdf_name $from] [sdf_name $to]$tail"
+
+    # Hold the IOPATHs of shared pin pairs until the cell's last IOPATH
+    set lines {}
+    set iopath [regexp {^\s*\(IOPATH (\S+) (\S+) } $line -> from to]
+    if {$iopath && [dict exists $shared $celltype [list $from $to]]} {
+      dict lappend held [list $from $to] $line
+      continue
     }
-    if {[regexp {^\s*\((IOPATH|INTERCONNECT)\s} $line -> entry]} {
-      if {$entry eq "IOPATH"} {
-        set early [factor $factors cell early $celltype]
-        set late [factor $factors cell late $celltype]
-      } else {
-        set early [factor $factors net early *]
-        set late [factor $factors net late *]
+    if {!$iopath} {
+      dict for {pair group} $held {
+        lappend lines {*}[merge_iopaths $celltype $pair [dict get $shared $celltype $pair] $group]
       }
-      set pieces {}
-      set start 0
-      foreach {whole low typical high} [regexp -all -inline -indices \
-          {\(([-+0-9.eE]*):([-+0-9.eE]*):([-+0-9.eE]*)\)} $line] {
-        lappend pieces [string range $line $start [expr {[lindex $whole 0] - 1}]]
-        set values {}
-        foreach range [list $low $typical $high] scale [list $early 1.0 $late] {
-          set text [string range $line {*}$range]
-          if {$text ne ""} {
-            set text [format %.6f [expr {$text * $scale}]]
-          }
-          lappend values $text
+      set held [dict create]
+    }
+    lappend lines $line
+
+    foreach line $lines {
+      if {[regexp {^(\s*\(INSTANCE )(.*)(\)\s*)$} $line -> head name tail]} {
+        set line "$head[sdf_name $name]$tail"
+      } elseif {[regexp {^(\s*\(INTERCONNECT )(\S+) (\S+)( .*)$} $line -> head from to tail]} {
+        set line "$head[sdf_name $from] [sdf_name $to]$tail"
+      }
+      if {[regexp {^\s*\((IOPATH|INTERCONNECT)\s} $line -> entry]} {
+        if {$entry eq "IOPATH"} {
+          set early [factor $factors cell early $celltype]
+          set late [factor $factors cell late $celltype]
+        } else {
+          set early [factor $factors net early *]
+          set late [factor $factors net late *]
         }
-        lappend pieces "([join $values :])"
-        set start [expr {[lindex $whole 1] + 1}]
-        incr scaled
+        set line [scale_line $line $early $late]
+        incr scaled [regexp -all {\([-+0-9.eE]*:[-+0-9.eE]*:[-+0-9.eE]*\)} $line]
+      } elseif {[regexp {^\s*\((PORT|DEVICE|COND|CONDELSE|NETDELAY|INCREMENT)\s} $line]} {
+        fail "the SDF has a $line entry that the derating does not handle"
       }
-      lappend pieces [string range $line $start end]
-      set line [join $pieces ""]
-    } elseif {[regexp {^\s*\((PORT|DEVICE|COND|CONDELSE|NETDELAY|INCREMENT)\s} $line]} {
-      fail "the SDF has a $line entry that the derating does not handle"
+      puts $output $line
     }
-    puts $output $line
   }
   close $input
   close $output
@@ -385,7 +484,7 @@ switch -- $step {
     set arrival [reference_arrivals]
     set ports [port_figures]
     set outputs [output_figures]
-    say "without drivers: setup [dict get $reference setup] ns, hold [dict get $reference hold] ns"
+    say "without drivers: setup [dict get $reference setup] ns, TNS [dict get $reference tns] ns, hold [dict get $reference hold] ns"
 
     # Carry the derates as annotated delays
     # write_timing_model sets the SDC's derates aside while it works, so the
@@ -395,7 +494,8 @@ switch -- $step {
     set plain [file join $work zae_$corner.sdf]
     set derated [file join $work zae_${corner}_derated.sdf]
     write_sdf -digits 6 -no_timestamp $plain
-    set scaled [scale_sdf $factors $plain $derated]
+    set shared [shared_iopaths]
+    set scaled [scale_sdf $factors $shared $plain $derated]
     unset_timing_derate
     read_sdf -unescaped_dividers $derated
     with_output_to_variable annotation { report_annotated_delay }
@@ -403,7 +503,7 @@ switch -- $step {
       fail "the derated SDF leaves delays unannotated:\n$annotation"
     }
     set annotated [timing_figures]
-    say "derated $scaled delays: setup [dict get $annotated setup] ns, hold [dict get $annotated hold] ns"
+    say "derated $scaled delays, with [dict size $shared] cells' shared pin pairs split by input edge: setup [dict get $annotated setup] ns, TNS [dict get $annotated tns] ns, hold [dict get $annotated hold] ns"
     foreach figure {setup hold tns} {
       if {abs([dict get $annotated $figure] - [dict get $reference $figure]) > 0.002} {
         fail "the annotated $figure slack [dict get $annotated $figure] ns differs from [dict get $reference $figure] ns"
