@@ -176,8 +176,7 @@ outline, the lighter leaf buffers and gate copies, the own met5 guides of the
 horizontal trunk nets, the strong roots of the net-repair trees, the SRAM
 input buffers and the flow's 40 ns bound on the test inputs) were read once
 more against the requirements, the plan and the changed scripts by a reader
-who had no part in them. The rows C1 to C10 are its findings. "After r5"
-means the fix is in the scripts but no complete run has used it yet.
+who had no part in them. The rows C1 to C10 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +194,10 @@ means the fix is in the scripts but no complete run has used it yet.
        double-width trunk with its spacing.
      - serious
      - Each met5 trunk guide also covers the row above, which a neighbour
-       may share (after r5).
-     - not yet run
+       may share. Run r6 showed that the router still leaves the guides of
+       some feed nets altogether (one ran 1,259 um on met3), so the finding
+       stays open.
+     - run r6 (trunk report)
    * - C2
      - At the 4980 um core a quarter hop is about 193 fF of wire alone, so
        the root, step and feed nets reach 200 to 238 fF by the estimate,
@@ -204,18 +205,18 @@ means the fix is in the scripts but no complete run has used it yet.
        alone without a bound.
      - serious
      - Co-located loads of a fixed driver are cut until the estimate is at
-       most 240 fF, and the tree step stops with an error above that
-       (after r5).
-     - not yet run
+       most 240 fF, and the tree step stops with an error above that.
+       Run r6's insertion fell from 4.576 to 4.413 ns and its skew from
+       1.073 to 0.996 ns.
+     - run r6 (clock check)
    * - C3
      - The comment on the flow's 40 ns bound said sign-off times the test
        inputs at the shift cycle, but sign-off holds them constant in both
        modes, so the flow's bound is the only check on those paths.
      - moderate
      - The comment gives the tester's once-a-cycle change of ``scan_en`` as
-       the reason (after r5). The integration notes carry the rule for the
-       tester.
-     - not yet run
+       the reason. The integration notes carry the rule for the tester.
+     - run r6 (tree stage)
    * - C4
      - The row search of a root net starts at the clock pin's height, so a
        pin far from the spine would run the root across the ring macro.
@@ -241,8 +242,8 @@ means the fix is in the scripts but no complete run has used it yet.
      - The exemption for co-located loads also covered leaf and gate
        groups, so a tight group could exceed 60 fF or 30 fF.
      - minor
-     - The exemption applies only where the driver is fixed (after r5).
-     - not yet run
+     - The exemption applies only where the driver is fixed.
+     - run r6 (no leaf pin of ``core_clk`` over 0.22 ns)
    * - C8
      - The drop nets keep the global router's guides, which the own guides
        were written to replace for the horizontal nets.

@@ -157,8 +157,20 @@ macro area over the core area).
      - 0, 1 met5 spacing in the router's check, clean in sign-off
      - 72,108 without taps and fill, with 18,704 diodes and the 10 SRAMs
      - 45.2%
+   * - r6
+     - r5's placement, commit c72c343 from the tree stage, whole
+       ``signoff run --record``: SIGNOFF OPEN on slack, electrical and
+       antenna, 26 checks pass
+     - -0.304 (60 endpoints)
+     - met
+     - -9.31
+     - +0.040 (ff)
+     - 0
+     - 0, router clean
+     - r5's placement
+     - 45.2%
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
 trunks", "Trunk probes t1 to t9", "r2: first routed block and whole sign-off
-run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", and "Project checks seen to fail".
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", and "Project checks seen to fail".
