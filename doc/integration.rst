@@ -10,7 +10,7 @@ power, clock, reset and test it, and read its hand-off views. The behaviour
 at the ports is specified in the interface specification.
 
 The block is not signed off yet (see What is open). The power, drop and
-clock figures below come from run r5 (commit 830cccc), the first routed
+clock figures below come from run r6 (commit c72c343), the newest routed
 database at the locked outline. Where a figure is still from run r4, at the
 earlier outline of 4540 x 1530 um, the text says so. They will be replaced by
 the figures of the release run.
@@ -164,11 +164,11 @@ and the chip, since their drops add.
      - Value
      - Basis
    * - Block power at ss
-     - 181.5 mW, about 113 mA per rail
-     - run r5 sign-off, with 5 mW per 512x32 and 3 mW per 256x32 SRAM
+     - 181.8 mW, about 114 mA per rail
+     - run r6 sign-off, with 5 mW per 512x32 and 3 mW per 256x32 SRAM
    * - Drop inside the block
-     - 1.10% (17.6 mV) on VDD, 1.09% (17.4 mV) on VSS
-     - run r5 sign-off at 5000 um, every strap end held at the supply
+     - 1.10% (17.7 mV) on VDD, 1.09% (17.4 mV) on VSS
+     - run r6 sign-off at 5000 um, every strap end held at the supply
    * - Share taken by the block
      - 1.2% (19.2 mV)
      - the expected drop with margin
@@ -213,7 +213,7 @@ therefore reach the block's clock pin earlier than the registers on your side
 of the interface by the block's mean insertion delay, and your timing must
 allow for the skew among the block's port registers.
 
-.. list-table:: Insertion delay and skew, run r5
+.. list-table:: Insertion delay and skew, run r6
    :header-rows: 1
 
    * - Figure
@@ -221,28 +221,28 @@ allow for the skew among the block's port registers.
      - ``ch_clk``
      - Source
    * - Mean arrival at the port registers, ss
-     - 3.767 ns
-     - 1.452 ns
+     - 3.673 ns
+     - 1.448 ns
      - sign-off
    * - Mean arrival at the port registers, tt and ff
-     - 2.057 ns and 1.356 ns
-     - 0.795 ns and 0.536 ns
+     - 2.012 ns and 1.325 ns
+     - 0.795 ns and 0.535 ns
      - sign-off
    * - Latest arrival at a register or SRAM clock pin, ss
-     - 4.576 ns (target 4.0 ns)
-     - 1.780 ns
+     - 4.413 ns (target 4.0 ns)
+     - 1.754 ns
      - project clock check
    * - Skew over every register and SRAM clock pin, ss
-     - 1.073 ns (target 0.6 ns)
-     - 0.448 ns
+     - 0.996 ns (target 0.6 ns)
+     - 0.430 ns
      - project clock check
    * - Skew of the port registers about the mean, ss
-     - 0.487 ns (limit 0.5 ns)
-     - 0.214 ns
+     - 0.474 ns (limit 0.5 ns)
+     - 0.209 ns
      - sign-off
 
-The figures are those recorded in the run record "r5: outline at 45%, trunk
-guides and SRAM input buffers" and its sign-off report. All of them rest on the SRAMs' typical-only views and
+The figures are those recorded in the run record "r6: feed nets cut at
+240 fF and two-row trunk guides" and its sign-off report. All of them rest on the SRAMs' typical-only views and
 are estimates. Each Liberty view also carries the insertion of its corner as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on both clock pins, for
 your clock tree tool.
@@ -439,15 +439,15 @@ grade files, since that is how the block itself is signed off.
 What is open
 ------------
 
-The block is not signed off. These items stand open on run r5 and are listed
+The block is not signed off. These items stand open on run r6 and are listed
 with their figures in ``signoff/pending`` or in the README:
 
-- Setup at ss in ``func`` misses by 0.261 ns on 17 endpoints, 7 enables of
-  clock gate copies in ``u_alloc`` and 10 D pins of
-  ``u_completion/committed`` (TNS -2.552 ns).
-- 3,112 pins are over the 0.75 ns transition at ss.
+- Setup at ss in ``func`` misses by 0.304 ns on 60 endpoints, updates of
+  ``u_completion/committed`` and enables of clock gate copies in ``u_alloc``
+  (TNS -9.31 ns).
+- 3,245 pins are over the 0.75 ns transition at ss.
 - One net in ``u_parity`` breaks the antenna rule.
-- ``core_clk`` insertion is 4.576 ns and skew 1.073 ns, against 4.0 ns and
+- ``core_clk`` insertion is 4.413 ns and skew 0.996 ns, against 4.0 ns and
   0.6 ns (project check). Register clock pins meet 150 ps at tt.
 - The worst port slack table and the scan chain table are still those of
   run r4.
