@@ -1,0 +1,892 @@
+# ECO stage on the routed database
+
+# Reads 5_route.odb, repairs slew, capacitance and setup against parasitics
+# extracted from the routed wires (sign-off's rule decks, in a child openroad),
+# places only the new and resized cells, routes only the nets whose pins
+# changed, and writes 5_4_eco.odb and 5_4_eco.sdc (a copy of 5_route.sdc).
+# Clock nets and the buffers between them are held with dont_touch, and the
+# clocked cells' masters with dont_use, so that no clock pin changes; the
+# trunk nets' wires are frozen for detailed routing. It stops with an error
+# if the repair changed a clock net's pins, and warns of nets left open.
+#
+# Optional settings (environment):
+#   ZAE_ECO_SLEW_MARGIN   percent below the slew limit that repair_design aims at (10)
+#   ZAE_ECO_CAP_MARGIN    percent below the capacitance limit (10)
+#   ZAE_ECO_SETUP_MARGIN  setup margin of repair_timing, in ns (0.05)
+#   ZAE_ECO_CASE_ANALYSIS 1 holds scan_en and test_mode at 0 as sign-off does (1)
+#   ZAE_ECO_STOP          "report" ends after the first report, without writing
+#   ZAE_ECO_CHECKPOINT    1 also writes 5_4_eco_drt.odb after the first detailed route
+#   MAX_REPAIR_ANTENNAS_ITER_DRT  antenna rounds after detailed routing (5, as the flow)
+
+set ::zeco_script [file normalize [info script]]
+if { ![info exists ::env(ZAE_ECO_EXTRACT_DB)] } {
+  utl::set_metrics_stage "eco__{}"
+}
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc zeco_env { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+set ::zeco_slew_margin [zeco_env ZAE_ECO_SLEW_MARGIN 10]
+set ::zeco_cap_margin [zeco_env ZAE_ECO_CAP_MARGIN 10]
+set ::zeco_setup_margin [zeco_env ZAE_ECO_SETUP_MARGIN 0.05]
+set ::zeco_hold_margin [zeco_env HOLD_SLACK_MARGIN 0.0]
+set ::zeco_stop [zeco_env ZAE_ECO_STOP ""]
+set ::zeco_start [clock seconds]
+set ::zeco_times {}
+set ::zeco_figures {}
+
+# Print a progress line with the time since the stage began
+proc zeco_say { text } {
+  set elapsed [expr { [clock seconds] - $::zeco_start }]
+  puts [format "eco: %s +%02d:%02d %s" [clock format [clock seconds] -format %T] \
+    [expr { $elapsed / 60 }] [expr { $elapsed % 60 }] $text]
+  flush stdout
+}
+
+# Run one step in the caller's scope and keep its run time
+proc zeco_step { name body } {
+  zeco_say "$name ..."
+  set begin [clock seconds]
+  set code [catch { uplevel 1 $body } result options]
+  set took [expr { [clock seconds] - $begin }]
+  lappend ::zeco_times $name $took
+  if { $code == 1 } {
+    zeco_say "$name failed after $took s"
+    return -options $options $result
+  }
+  zeco_say "$name done in $took s"
+  return $result
+}
+
+# Extract the routed wires
+# Each corner gets the rule deck and via resistances that sign-off uses: max
+# for the slow corner and min for the fast one. The extraction runs in a child
+# openroad on the database file, since extract_parasitics re-encodes every
+# wire (orderWires), and detailed_route then stops on them (DRT-1010,
+# unsupported non-orthogonal wire). Nets that share a cell's name (trunk and
+# scan enable tree nets, until names.tcl runs) are renamed while the SPEF is
+# written and read, since their pins were not found in it otherwise and the
+# nets went unannotated.
+set ::zeco_rules [dict create \
+  slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+set ::zeco_cuts {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+proc zeco_rename_clashes { block } {
+  set renamed {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$block findInst $name] != "NULL" } {
+      if { [$block findNet ${name}_zeco] != "NULL" } {
+        utl::error FLW 960 "Cannot rename net $name for extraction."
+      }
+      $net rename ${name}_zeco
+      lappend renamed $net $name
+    }
+  }
+  return $renamed
+}
+
+# The child: extract one database and write a SPEF for each corner
+if { [info exists ::env(ZAE_ECO_EXTRACT_DB)] } {
+  read_db $::env(ZAE_ECO_EXTRACT_DB)
+  set block [ord::get_db_block]
+  set renamed [zeco_rename_clashes $block]
+  foreach {layer ohms} $::zeco_cuts {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  foreach corner $::env(CORNERS) {
+    extract_parasitics -ext_model_file [dict get $::zeco_rules $corner]
+    write_spef $::env(ZAE_ECO_EXTRACT_PREFIX)_$corner.spef
+  }
+  puts "eco: extracted [$block getName] at $::env(CORNERS), [expr { [llength $renamed] / 2 }] nets renamed"
+  exit
+}
+
+proc zeco_extract { tag db } {
+  set ::env(ZAE_ECO_EXTRACT_DB) $db
+  set ::env(ZAE_ECO_EXTRACT_PREFIX) $::env(RESULTS_DIR)/5_4_eco_$tag
+  set exe [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable] }]
+  set log $::env(LOG_DIR)/5_4_eco_extract_$tag.log
+  set code [catch { exec $exe -exit -no_init -no_splash -threads [zeco_env NUM_CORES 4] \
+    $::zeco_script >& $log } message]
+  unset ::env(ZAE_ECO_EXTRACT_DB) ::env(ZAE_ECO_EXTRACT_PREFIX)
+  if { $code } {
+    utl::error FLW 963 "Extraction failed, see $log: $message"
+  }
+  set renamed [zeco_rename_clashes $::zeco_block]
+  foreach corner $::zeco_corners {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_${tag}_$corner.spef
+  }
+  foreach {net name} $renamed {
+    $net rename $name
+  }
+  puts "eco: read the SPEF of $tag for $::zeco_corners, [expr { [llength $renamed] / 2 }] nets renamed meanwhile"
+}
+
+# Load the design as load_design does, but without an SDC, so that the flow's
+# SDC is read once, after the tree, as in hooks/post_cts.tcl
+zeco_step load {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  log_cmd read_db $::env(RESULTS_DIR)/5_route.odb
+  if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set ::zeco_block [ord::get_db_block]
+set ::zeco_tech [ord::get_db_tech]
+set ::zeco_corners $::env(CORNERS)
+
+zeco_step "extract before" {
+  zeco_extract before $::env(RESULTS_DIR)/5_route.odb
+}
+
+# Read the constraints as the tree stage does, but as sign-off reads them in
+# its functional mode: scan_en and test_mode held at 0. With them free, as the
+# earlier stages leave them, r4's routed database misses setup by 0.42 ns at
+# 985 endpoints, all on scan enable (SCE) and reset paths that no sign-off
+# mode times; repairing those would rebuild the scan enable tree after routing.
+# The stage writes the flow's own constraints (5_route.sdc) unchanged.
+zeco_step sdc {
+  set ::env(ZAE_MODE) func
+  set ::env(ZAE_CASE_ANALYSIS) [zeco_env ZAE_ECO_CASE_ANALYSIS 1]
+  set ::clock_tree_built 1
+  source $::env(ZAE_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Count the pins of one check that break their limit at one corner
+proc zeco_violators { kind corner tag } {
+  set file $::env(REPORTS_DIR)/5_4_eco_${tag}_${kind}_$corner.rpt
+  report_check_types -$kind -violators -scenes $corner -max_count 100000000 \
+    -no_line_splits -digits 4 > $file
+  set count 0
+  set stream [open $file]
+  while { [gets $stream line] >= 0 } {
+    if { [string match "*VIOLATED*" $line] } {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
+
+# Report and keep the figures the stage is judged by
+proc zeco_report { tag } {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set setup_ends [sta::endpoint_violation_count max]
+  set hold_ends [sta::endpoint_violation_count min]
+  set line [format "eco: %-7s setup %.3f ns (%d endpoints, TNS %.3f), hold %.3f ns (%d endpoints)" \
+    $tag $setup $setup_ends $tns $hold $hold_ends]
+  dict set ::zeco_figures $tag setup $setup
+  dict set ::zeco_figures $tag hold $hold
+  foreach corner $::zeco_corners {
+    set counts {}
+    foreach kind {max_slew max_capacitance max_fanout} {
+      set n [zeco_violators $kind $corner $tag]
+      dict set ::zeco_figures $tag $corner $kind $n
+      lappend counts "$kind $n"
+    }
+    append line "\neco: $tag at $corner: [join $counts {, }]"
+  }
+  puts $line
+  puts "eco: $tag worst transitions at slow, from report_check_types -max_slew -violators:"
+  set stream [open $::env(REPORTS_DIR)/5_4_eco_${tag}_max_slew_slow.rpt]
+  set shown 0
+  while { [gets $stream text] >= 0 && $shown < 8 } {
+    if { [string match "*VIOLATED*" $text] } {
+      puts "  $text"
+      incr shown
+    }
+  }
+  close $stream
+  report_checks -path_delay max -group_path_count 5 -format end -digits 3
+  report_checks -path_delay min -group_path_count 3 -format end -digits 3
+}
+
+zeco_step "report before" {
+  zeco_report before
+}
+
+if { $::zeco_stop eq "report" } {
+  zeco_say "stopping after the first report (ZAE_ECO_STOP=report)"
+  exit
+}
+
+# Hold the clock network
+# Clock nets are the trunk and leaf nets, the gate copies' outputs and any net
+# that odb marks CLOCK. They get dont_touch, and so do the cells whose signal
+# pins are all on clock nets (trunk and leaf buffers). The cells that a clock
+# net reaches besides (registers, gate copies, SRAMs) keep their connections
+# free, since a dont_touch load stops repair_design from buffering the data
+# net into it (RSZ-3006); their masters get dont_use instead, so that none is
+# resized and no clock pin moves. Flags set here are taken off again.
+set ::zeco_clock_nets {}
+foreach net [$::zeco_block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set clock [expr { [$net getSigType] == "CLOCK" || [string match ztrunk_* [$net getName]] \
+    || [string match zleaf_* [$net getName]] }]
+  if { !$clock } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] } {
+        set clock 1
+      }
+    }
+  }
+  if { $clock } {
+    lappend ::zeco_clock_nets $net
+  }
+}
+set ::zeco_clock_wires {}
+set ::zeco_clock_names {}
+foreach net $::zeco_clock_nets {
+  dict set ::zeco_clock_names [$net getName] 1
+}
+set ::zeco_touched_nets {}
+set ::zeco_touched_insts {}
+set ::zeco_clock_masters {}
+set ::zeco_seen_insts {}
+foreach net $::zeco_clock_nets {
+  set wire [$net getWire]
+  dict set ::zeco_clock_wires [$net getName] \
+    [expr { $wire == "NULL" ? {} : [list [$wire length] [$wire count]] }]
+  if { ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend ::zeco_touched_nets $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [dict exists $::zeco_seen_insts [$inst getName]] } {
+      continue
+    }
+    dict set ::zeco_seen_insts [$inst getName] 1
+    set all_clock 1
+    foreach pin [$inst getITerms] {
+      set pin_net [$pin getNet]
+      if { [$pin getSigType] ni {POWER GROUND} && $pin_net != "NULL"
+           && ![dict exists $::zeco_clock_names [$pin_net getName]] } {
+        set all_clock 0
+      }
+    }
+    if { $all_clock } {
+      if { ![$inst isDoNotTouch] } {
+        $inst setDoNotTouch 1
+        lappend ::zeco_touched_insts $inst
+      }
+    } elseif { ![[$inst getMaster] isBlock] } {
+      dict set ::zeco_clock_masters [[$inst getMaster] getName] 1
+    }
+  }
+}
+set ::zeco_clock_cells [get_lib_cells [lmap name [dict keys $::zeco_clock_masters] { string cat */ $name }]]
+set_dont_use $::zeco_clock_cells
+zeco_say "holding [llength $::zeco_clock_nets] clock nets and [llength $::zeco_touched_insts]\
+  clock buffers with dont_touch, and [dict size $::zeco_clock_masters] masters of clocked cells\
+  with dont_use ([join [lsort [dict keys $::zeco_clock_masters]] { }])"
+
+# Record cells and connections, to find what the repair changes
+proc zeco_snapshot { } {
+  set cells {}
+  foreach inst [$::zeco_block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  set pins {}
+  foreach net [$::zeco_block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return [list $cells $pins]
+}
+
+# Repair
+zeco_step "remove fillers" {
+  remove_fillers
+}
+source_step_tcl PRE GLOBAL_ROUTE
+# Keep the nets routed again off met5: in a trial the incremental route put a
+# din0 net of ring_hi on met5 over the VDD strap at the SRAM's edge, which
+# detailed routing left as a short. No clock net is routed again.
+set_global_routing_layer_adjustment met5 1.0
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+lassign [zeco_snapshot] ::zeco_cells_before ::zeco_pins_before
+
+zeco_step "global_route -start_incremental" {
+  global_route -start_incremental
+}
+
+# Unchanged nets keep their extracted parasitics, and the resizer estimates
+# the nets it changes from Steiner trees and set_wire_rc. The source
+# detailed_routing would estimate them from global routes, but the guides
+# stored with the routed database miss pins on some nets (antenna diodes and
+# cells moved after global routing), and the resizer then stops with RSZ-0074
+# (found route to 1 pins, expected 3); a new global route skips every net
+# that has wires.
+est::set_parasitics_src placement
+
+# The resizer finds a violation from the extracted slews, but buffers by its
+# own wire model, which put the SRAM din0 nets near 0.59 ns where the routed
+# wire gives 1.0 ns: their wire has about 1.6 times the capacitance of the
+# platform's met1 figure. So the first pass takes 1.6 times, and a second
+# pass 3 times for the nets still over; only nets over the limit are touched.
+set ::zeco_scene [sta::cmd_scene]
+set ::zeco_wire_res [sta::resistance_sta_ui [expr { [est::wire_signal_resistance $::zeco_scene] * 1e-6 }]]
+set ::zeco_wire_cap [sta::capacitance_sta_ui [expr { [est::wire_signal_capacitance $::zeco_scene] * 1e-6 }]]
+proc zeco_wire_scale { scale } {
+  set_wire_rc -signal -resistance $::zeco_wire_res -capacitance [expr { $::zeco_wire_cap * $scale }]
+  puts [format "eco: signal wire model %.4g ohm/um, %.4g fF/um" \
+    [expr { [est::wire_signal_resistance $::zeco_scene] * 1e-6 }] \
+    [expr { [est::wire_signal_capacitance $::zeco_scene] * 1e9 }]]
+}
+
+# Names from report_check_types: a port, or an instance and its pin
+proc zeco_db_net { name } {
+  set bterm [$::zeco_block findBTerm $name]
+  if { $bterm != "NULL" } {
+    return [$bterm getNet]
+  }
+  set cut [string last / $name]
+  set inst [$::zeco_block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr { $cut - 1 }]]]]
+  if { $inst == "NULL" } {
+    set inst [$::zeco_block findInst [string range $name 0 [expr { $cut - 1 }]]]
+  }
+  if { $inst == "NULL" } {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $name [expr { $cut + 1 }] end]]
+  if { $iterm == "NULL" } {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+# An odb name as a pattern for get_pins and get_nets
+proc zeco_pattern { name } {
+  return [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]
+}
+proc zeco_violating_nets { tag } {
+  set nets {}
+  set stream [open $::env(REPORTS_DIR)/5_4_eco_${tag}_max_slew_slow.rpt]
+  while { [gets $stream line] >= 0 } {
+    if { [string match "*VIOLATED*" $line] } {
+      set net [zeco_db_net [lindex $line 0]]
+      if { $net != "NULL" } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $stream
+  return $nets
+}
+
+# The resizer leaves nets alone whose driver has a constant value, whether
+# from case analysis or from tied inputs; the skid enable under zfan2 is one
+# (7.05 ns). Sign-off still holds them to the limit, so their drivers are
+# marked unknown (set_logic_dc) in this session.
+zeco_step "free constant drivers" {
+  set freed 0
+  dict for {name net} [zeco_violating_nets before] {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set pin [get_pins [zeco_pattern [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        if { [sta::pin_sim_logic_value $pin] in {0 1} } {
+          set_logic_dc $pin
+          incr freed
+        }
+      }
+    }
+  }
+  puts "eco: $freed constant drivers of nets over the slew limit marked unknown"
+}
+
+zeco_step "repair_design 1" {
+  zeco_wire_scale 1.6
+  log_cmd repair_design -slew_margin $::zeco_slew_margin -cap_margin $::zeco_cap_margin -verbose
+}
+set ::zeco_left [zeco_violators max_slew slow pass1]
+zeco_say "$::zeco_left pins over the slew limit at slow after the first pass"
+if { $::zeco_left } {
+  zeco_step "repair_design 2" {
+    zeco_wire_scale 3.0
+    log_cmd repair_design -slew_margin $::zeco_slew_margin -cap_margin $::zeco_cap_margin -verbose
+  }
+}
+
+# The resizer takes no slew limit at an output port, so a long port net
+# whose driver is already the largest buffer stays over (scan_out[5], 1.11
+# ns over 1.8 mm). Such a net gets a chain of buffers about 600 um apart.
+zeco_step "buffer port nets" {
+  set buffered 0
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+  set dbu [$::zeco_block getDbUnitsPerMicron]
+  zeco_violators max_slew slow pass2
+  dict for {name net} [zeco_violating_nets pass2] {
+    if { [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1 || [$net isDoNotTouch] } {
+      continue
+    }
+    set bterm [lindex [$net getBTerms] 0]
+    set iterm [lindex [$net getITerms] 0]
+    if { [$bterm getIoType] != "OUTPUT" || ![$iterm isOutputSignal] } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x0 [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y0 [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set box [$bterm getBBox]
+    set x1 [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y1 [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set length [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) }]
+    set count [expr { max(1, int(ceil($length / 600.0)) - 1) }]
+    for { set k 1 } { $k <= $count } { incr k } {
+      set x [expr { ($x0 + ($x1 - $x0) * $k / ($count + 1.0)) / $dbu }]
+      set y [expr { ($y0 + ($y1 - $y0) * $k / ($count + 1.0)) / $dbu }]
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [$net getName] \
+        -location [list $x $y] -buffer_name zeco_port_ -net_name zeco_port_net_
+      incr buffered
+    }
+    puts [format "eco: %s: %d buffers over %.0f um" $name $count $length]
+  }
+  puts "eco: $buffered buffers on output port nets"
+}
+zeco_wire_scale 1.6
+
+zeco_step "repair_timing -setup" {
+  set args [list -setup -setup_margin $::zeco_setup_margin -skip_buffer_removal -skip_gate_cloning -verbose]
+  append_env_var args SETUP_MOVE_SEQUENCE -sequence 1
+  append_env_var args TNS_END_PERCENT -repair_tns 1
+  log_cmd repair_timing {*}$args
+}
+
+zeco_step "report repaired" {
+  zeco_report repaired
+}
+set ::zeco_hold_after_setup [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set ::zeco_hold_before [dict get $::zeco_figures before hold]
+zeco_say [format "hold after setup repair %.3f ns (before %.3f ns, margin %.3f ns)" \
+  $::zeco_hold_after_setup $::zeco_hold_before $::zeco_hold_margin]
+if { $::zeco_hold_after_setup < min($::zeco_hold_before, $::zeco_hold_margin) } {
+  zeco_step "repair_timing -hold" {
+    log_cmd repair_timing -hold -hold_margin $::zeco_hold_margin -setup_margin 0 -verbose
+  }
+}
+
+# Place the new and resized cells, with every other cell LOCKED
+zeco_step detailed_placement {
+  set locked {}
+  foreach inst [$::zeco_block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::zeco_cells_before $name] } {
+      continue
+    }
+    lassign [dict get $::zeco_cells_before $name] master location orient status
+    if { [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location
+         && [$inst getOrient] eq $orient && $status in {PLACED LOCKED} } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst $status
+    }
+  }
+  zeco_say "locked [expr { [llength $locked] / 2 }] unchanged cells"
+  source_step_tcl PRE DETAIL_PLACE
+  set_placement_padding -global \
+    -left [zeco_env CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0] \
+    -right [zeco_env CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0]
+  set free {}
+  foreach inst [$::zeco_block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      lappend free $inst [$inst getLocation]
+    }
+  }
+  log_cmd detailed_placement
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+  }
+  set moves {}
+  foreach {inst location} $free {
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    lappend moves [list [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double([$::zeco_block getDbUnitsPerMicron]) }] \
+      [$inst getName] [[$inst getMaster] getName]]
+  }
+  foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 4] {
+    puts [format "eco: moved %.1f um: %s (%s)" {*}$move]
+  }
+  # A diode that antenna repair put against a tie cell in r4 breaks the tie
+  # cells' padding already in 5_route.odb, so a failed check is reported only
+  if { [catch { check_placement -verbose } message] } {
+    puts "eco: check_placement: $message"
+  }
+}
+
+# Find what changed, and destroy the wires of nets whose pins changed or moved
+zeco_step "destroy changed wires" {
+  lassign [zeco_snapshot] cells_after pins_after
+  set added 0
+  set resized 0
+  set moved 0
+  set removed 0
+  set changed_insts {}
+  dict for {name after} $cells_after {
+    if { ![dict exists $::zeco_cells_before $name] } {
+      incr added
+      dict set changed_insts $name 1
+      continue
+    }
+    lassign [dict get $::zeco_cells_before $name] master location orient
+    lassign $after master2 location2 orient2
+    if { $master ne $master2 } {
+      incr resized
+      dict set changed_insts $name 1
+    } elseif { $location ne $location2 || $orient ne $orient2 } {
+      incr moved
+      dict set changed_insts $name 1
+    }
+  }
+  dict for {name before} $::zeco_cells_before {
+    if { ![dict exists $cells_after $name] } {
+      incr removed
+    }
+  }
+  set dirty {}
+  dict for {name pins} $pins_after {
+    if { ![dict exists $::zeco_pins_before $name] || [dict get $::zeco_pins_before $name] ne $pins } {
+      dict set dirty $name 1
+      continue
+    }
+    foreach pin $pins {
+      set inst [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+      if { [dict exists $changed_insts $inst] } {
+        dict set dirty $name 1
+        break
+      }
+    }
+  }
+
+  # Reroute the nets that the last detailed route left with violations too
+  set drc_nets {}
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if { [file exists $drc_report] } {
+    set stream [open $drc_report]
+    while { [gets $stream line] >= 0 } {
+      foreach word [regexp -all -inline {net:\S+} $line] {
+        set name [string range $word 4 end]
+        if { [$::zeco_block findNet $name] != "NULL" && ![dict exists $dirty $name] } {
+          dict set drc_nets $name 1
+        }
+      }
+    }
+    close $stream
+  }
+
+  set destroyed 0
+  set clock_hit {}
+  foreach name [concat [dict keys $dirty] [dict keys $drc_nets]] {
+    set net [$::zeco_block findNet $name]
+    if { [dict exists $::zeco_clock_names $name] } {
+      lappend clock_hit $name
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
+  puts "eco: [dict size $dirty] nets changed, [dict size $drc_nets] more from $drc_report\
+    ([join [dict keys $drc_nets] { }]), $destroyed wires destroyed"
+  if { [llength $clock_hit] } {
+    utl::error FLW 961 "The repair changed clock nets: [join $clock_hit { }]"
+  }
+}
+
+zeco_step "global_route -end_incremental" {
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco_incremental.rpt
+}
+
+# Freeze the clock trunks for detailed routing
+# Left as they were, the router ripped up parts of nine trunk nets in a trial
+# (389 clock nets got other wires) and lost the far ends of their wide met5
+# segments: ztrunk_core_fw_2 ended open, its branch arrived 127 ps early, and
+# hold failed by 35 ps. The router neither rips up nor rewrites a net whose
+# wire starts with a FIXED path. So each trunk net (ztrunk_*, or any clock net
+# with a non-default rule) gets, for the detailed routes only, a wire that is
+# one FIXED zero-length segment at one of its own points followed by a copy of
+# its wire; the original wire is kept aside (detached) and put back after.
+# Turning the nets special instead stopped the router at its end (DRT-0300,
+# preferred access point not found), and its writer destroys a special net's
+# ordinary wire. Leaf nets stay free: with them frozen too, wires next to the
+# new cells' pins left 20 to 30 shorts and the route ran past 90 minutes; the
+# leaf nets that it reroutes stayed connected, and the opens check after
+# extraction watches them.
+proc zeco_freeze_clocks { } {
+  set ::zeco_frozen {}
+  foreach net $::zeco_clock_nets {
+    set wire [$net getWire]
+    if { $wire == "NULL" || !([string match ztrunk_* [$net getName]] || [$net getNonDefaultRule] != "NULL") } {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer NULL
+    set point {}
+    while { 1 } {
+      set op [$decoder next]
+      if { $op == 12 } {
+        break
+      } elseif { $op == 0 && $layer == "NULL" } {
+        set layer [$decoder getLayer]
+      } elseif { $op == 4 && $layer != "NULL" } {
+        set point [$decoder getPoint]
+        break
+      } elseif { $op == 5 && $layer != "NULL" } {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+        break
+      }
+    }
+    if { $layer == "NULL" || [llength $point] != 2 } {
+      continue
+    }
+    $wire detach
+    set fixed [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $fixed
+    $encoder newPath $layer FIXED
+    $encoder addPoint {*}$point
+    $encoder addPoint {*}$point
+    $encoder end
+    odb::dbWire_append $fixed $wire
+    lappend ::zeco_frozen $net $wire
+  }
+  puts "eco: [expr { [llength $::zeco_frozen] / 2 }] clock trunk nets frozen with FIXED wires"
+}
+proc zeco_thaw_clocks { } {
+  foreach {net wire} $::zeco_frozen {
+    odb::dbWire_destroy [$net getWire]
+    $wire attach $net
+  }
+  set ::zeco_frozen {}
+}
+
+# Route as the flow's detailed route stage does, antenna rounds included
+source_step_tcl PRE DETAIL_ROUTE
+zeco_step "freeze clock nets" {
+  zeco_freeze_clocks
+}
+set ::zeco_drt_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt] \
+  [expr { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) \
+  : {-droute_end_iter 64 -verbose 1} }]]
+zeco_step detailed_route {
+  log_cmd detailed_route {*}$::zeco_drt_args
+}
+if { [zeco_env ZAE_ECO_CHECKPOINT 0] } {
+  write_db $::env(RESULTS_DIR)/5_4_eco_drt.odb
+}
+
+# Antenna rounds as the flow's route stage has them. Each round is another
+# detailed route of 13 minutes or so, so the loop stops once a round leaves
+# the same nets as the one before (r4 kept two ring_hi din0 nets that no
+# number of diodes mended). No ratio margin: with 30% the repair wanted a
+# diode on a leaf clock net and stopped on its dont_touch (ODB-0373).
+proc zeco_antenna_nets { round } {
+  set file $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log
+  check_antennas -report_file $file
+  set nets {}
+  if { [file exists $file] } {
+    set stream [open $file]
+    while { [gets $stream line] >= 0 } {
+      if { [regexp {^Net: (\S+)} $line -> name] } {
+        lappend nets $name
+      }
+    }
+    close $stream
+  }
+  return [lsort -unique $nets]
+}
+set ::zeco_antenna_rounds [zeco_env MAX_REPAIR_ANTENNAS_ITER_DRT 5]
+set round 0
+set ::zeco_antenna_left {}
+set previous {}
+while { 1 } {
+  set ::zeco_antenna_left [zeco_antenna_nets $round]
+  zeco_say "[llength $::zeco_antenna_left] nets break the antenna rule\
+    [expr { [llength $::zeco_antenna_left] ? "([join [lrange $::zeco_antenna_left 0 9] { }])" : "" }]"
+  if { ![llength $::zeco_antenna_left] || $round >= $::zeco_antenna_rounds } {
+    break
+  }
+  if { $::zeco_antenna_left eq $previous } {
+    zeco_say "the last round mended none of them: no more rounds"
+    break
+  }
+  set previous $::zeco_antenna_left
+  incr round
+  if { [catch { zeco_step "repair_antennas $round" { repair_antennas -diode_only } } repaired] } {
+    zeco_say "repair_antennas stopped: $repaired"
+    break
+  }
+  if { !$repaired } {
+    break
+  }
+  zeco_step "detailed_route $round" {
+    detailed_route {*}$::zeco_drt_args
+  }
+}
+if { [file exists $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log] } {
+  file copy -force $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log $::env(REPORTS_DIR)/5_4_eco_antennas.log
+}
+
+proc zeco_drc_count { } {
+  set file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  if { ![file exists $file] } {
+    return 0
+  }
+  set count 0
+  set stream [open $file]
+  while { [gets $stream line] >= 0 } {
+    if { [string match "violation type:*" $line] } {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
+zeco_thaw_clocks
+set ::zeco_drc [zeco_drc_count]
+zeco_say "detailed route leaves $::zeco_drc violations (5_4_eco_drc.rpt)"
+if { ![design_is_routed] } {
+  utl::error FLW 962 "The ECO leaves unrouted nets."
+}
+
+# Fill, connect supplies and give back the flags
+zeco_step "filler_placement" {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  if { [catch { check_placement -verbose } message] } {
+    puts "eco: check_placement: $message"
+  }
+}
+foreach net $::zeco_touched_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $::zeco_touched_insts {
+  $inst setDoNotTouch 0
+}
+unset_dont_use $::zeco_clock_cells
+
+# Clock wires that detailed routing changed, although none was destroyed
+set rerouted {}
+dict for {name signature} $::zeco_clock_wires {
+  set net [$::zeco_block findNet $name]
+  set wire [$net getWire]
+  set now [expr { $wire == "NULL" ? {} : [list [$wire length] [$wire count]] }]
+  if { $now ne $signature } {
+    lappend rerouted $name
+  }
+}
+zeco_say "[llength $rerouted] of [dict size $::zeco_clock_wires] clock nets have other wires than before\
+  [expr { [llength $rerouted] ? "([join [lrange $rerouted 0 9] { }])" : "" }]"
+
+zeco_step write {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+}
+
+# Measure again from the new wires
+zeco_step "extract after" {
+  zeco_extract after $::env(RESULTS_DIR)/5_4_eco.odb
+}
+zeco_step "report after" {
+  zeco_report after
+}
+
+# Look for nets whose extracted network leaves a pin unreached from its driver
+set ::zeco_open_check {
+import sys, collections
+names, nets, cur, sec, in_map = {}, [], None, None, False
+for line in open(sys.argv[1]):
+    word = line.split()
+    if line.startswith('*NAME_MAP'):
+        in_map = True
+        continue
+    if in_map and word and word[0][1:].isdigit() and len(word) == 2:
+        names[word[0]] = word[1]
+        continue
+    in_map = False
+    if line.startswith('*D_NET'):
+        cur = {'id': word[1], 'pins': [], 'driver': None, 'graph': collections.defaultdict(set)}
+    elif cur is None:
+        continue
+    elif line.strip() in ('*CONN', '*CAP', '*RES'):
+        sec = line.strip()
+    elif line.startswith('*END'):
+        nets.append(cur)
+        cur = None
+    elif sec == '*CONN' and word and word[0] in ('*I', '*P'):
+        cur['pins'].append(word[1])
+        if word[2] in ('O', 'B') and cur['driver'] is None:
+            cur['driver'] = word[1]
+    elif sec == '*RES' and len(word) >= 4:
+        cur['graph'][word[1]].add(word[2])
+        cur['graph'][word[2]].add(word[1])
+for net in nets:
+    if not net['graph'] or net['driver'] is None:
+        continue
+    seen, todo = {net['driver']}, [net['driver']]
+    while todo:
+        for other in net['graph'][todo.pop()]:
+            if other not in seen:
+                seen.add(other)
+                todo.append(other)
+    lost = [p for p in net['pins'] if p not in seen and p in net['graph']]
+    if lost:
+        print(names.get(net['id'], net['id']), len(lost), len(net['pins']))
+}
+zeco_step "opens check" {
+  set ::zeco_opens [split [string trim [exec python3 -c $::zeco_open_check \
+    $::env(RESULTS_DIR)/5_4_eco_after_slow.spef]] \n]
+  set ::zeco_opens [lmap line [lsearch -all -inline -not -exact $::zeco_opens {}] {
+    regsub {_zeco } $line { }
+  }]
+  if { [llength $::zeco_opens] } {
+    utl::warn FLW 964 "[llength $::zeco_opens] nets are open in the extracted wires: [join [lrange $::zeco_opens 0 9] {, }]"
+  } else {
+    puts "eco: every extracted net reaches all its pins"
+  }
+}
+
+puts "eco: summary"
+foreach tag {before repaired after} {
+  set f [dict get $::zeco_figures $tag]
+  puts [format "eco:   %-8s setup %7.3f ns  hold %6.3f ns  slow slew %5d cap %3d fanout %3d  fast slew %3d cap %3d" \
+    $tag [dict get $f setup] [dict get $f hold] \
+    [dict get $f slow max_slew] [dict get $f slow max_capacitance] [dict get $f slow max_fanout] \
+    [dict get $f fast max_slew] [dict get $f fast max_capacitance]]
+}
+puts "eco:   detailed route violations $::zeco_drc, antenna nets [llength $::zeco_antenna_left],\
+  open nets [llength $::zeco_opens]"
+puts "eco: step times"
+foreach {name took} $::zeco_times {
+  puts [format "eco:   %-32s %6d s" $name $took]
+}
+zeco_say "end"
