@@ -20,6 +20,7 @@ ORFS_PLACE_IN    = flow/hooks/global_place.tcl flow/hooks/dout1_buffers.tcl flow
 ORFS_CTS_IN      = flow/cts.tcl flow/hooks/trunk.tcl flow/hooks/net_repair.tcl flow/hooks/post_cts.tcl
 ORFS_ROUTE_IN    = flow/hooks/global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/trunk_guides.tcl \
                    flow/hooks/detail_route.tcl
+ORFS_ECO_IN      = flow/eco.tcl
 ORFS_FINAL_IN    = flow/names.tcl
 
 # Stamp each stage's inputs by content
@@ -34,10 +35,11 @@ ZAE_STAMP_LOG := $(shell python3 scripts/stamp.py $(ORFS_STAMPS)/views.sha scrip
   python3 scripts/stamp.py $(ORFS_STAMPS)/place.sha $(ORFS_PLACE_IN); \
   python3 scripts/stamp.py $(ORFS_STAMPS)/cts.sha $(ORFS_CTS_IN); \
   python3 scripts/stamp.py $(ORFS_STAMPS)/route.sha $(ORFS_ROUTE_IN); \
+  python3 scripts/stamp.py $(ORFS_STAMPS)/eco.sha $(ORFS_ECO_IN); \
   python3 scripts/stamp.py $(ORFS_STAMPS)/final.sha $(ORFS_FINAL_IN))
 endif
 
-.PHONY: sram-views synth floorplan place cts grt route final gds layout place-ci check-floorplan
+.PHONY: sram-views synth floorplan place cts grt route eco final gds layout place-ci check-floorplan
 
 sram-views: $(ORFS_WORK)/views.done
 
@@ -79,11 +81,22 @@ route: $(ORFS_RESULTS)/5_route.odb
 $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb
 	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Repair of slew, capacitance and setup on the routed database, against
+# parasitics extracted from its wires, then placement of the changed cells and
+# incremental routing (flow/eco.tcl)
+eco: $(ORFS_RESULTS)/5_4_eco.odb
+
+$(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_route.odb $(ORFS_STAMPS)/eco.sha
+	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 final: $(ORFS_RESULTS)/6_final.odb
 
-# The fill step's database gets its net names mended before the final report
-$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_route.odb $(ORFS_STAMPS)/final.sha
-	$(ORFS_MAKE) do-6_1_fill do-6_1_fill.sdc
+# The repaired database stands in for the fill step's (the fill cells were
+# placed before detailed routing), and gets its net names mended before the
+# final report
+$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_STAMPS)/final.sha
+	cp $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_RESULTS)/6_1_fill.odb
+	cp $(ORFS_RESULTS)/5_4_eco.sdc $(ORFS_RESULTS)/6_1_fill.sdc
 	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/names.tcl RUN_LOG_NAME_STEM=6_1_names
 	$(ORFS_MAKE) do-6_final.sdc do-6_report elapsed
 
