@@ -689,8 +689,11 @@ proc zeco_thaw_clocks { } {
   set ::zeco_frozen {}
 }
 
-# Route as the flow's detailed route stage does, antenna rounds included
-source_step_tcl PRE DETAIL_ROUTE
+# Route as the flow's second detailed route pass does, antenna rounds
+# included: signals on met1 to met4, with the trunks frozen here in place of
+# the flow's pre-route hook (which routes the trunks first and would hold
+# every other net back)
+set_routing_layers -signal met1-met4
 zeco_step "freeze clock nets" {
   zeco_freeze_clocks
 }

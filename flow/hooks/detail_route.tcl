@@ -1,5 +1,140 @@
-# Detailed routing set-up
+# Detailed routing set-up: the clock trunks first, then every other net
 
-# Open met5 to the router, whose guides keep signals on met1 to met4 and put
-# only the clock trunks on met5
+# The router takes one layer range for all nets. With met5 open to it for the
+# trunks, run r6 left 282 signal nets with met5 wire, and several trunk nets
+# ran for hundreds of um on met3 beside signal wires that had taken the met4
+# and met5 tracks of their guides. So the trunk nets (ztrunk_*, each with the
+# double-width rule) are routed first, alone, on met1 to met5, with antenna
+# rounds of their own. Their wires are then frozen and every other net is
+# routed on met1 to met4 around them.
+#
+# Freezing: the router neither rips up nor rewrites a net whose wire starts
+# with a FIXED path. Each trunk net's wire therefore gets one FIXED
+# zero-length segment at one of its own points ahead of a copy of its routed
+# wire, and the post-route hook puts the routed wire back. Nets left out of the
+# first pass are marked special for it (the router skips special nets), and
+# back again after.
+
+set ::zdr_block [ord::get_db_block]
+set ::zdr_frozen {}
+set ::zdr_args [concat [list -output_drc $::env(REPORTS_DIR)/5_2_trunk_drc.rpt] \
+  [expr { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) \
+  : {-droute_end_iter 64 -verbose 1} }]]
+
+proc zdr_is_trunk { net } {
+  return [expr { [string match ztrunk_* [$net getName]] && [$net getSigType] == "CLOCK" }]
+}
+
+proc zdr_trunk_nets { } {
+  set nets {}
+  foreach net [$::zdr_block getNets] {
+    if { ![$net isSpecial] && [zdr_is_trunk $net] } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# The nets that a check report names
+proc zdr_report_nets { file } {
+  set nets {}
+  if { [file exists $file] } {
+    set stream [open $file]
+    while { [gets $stream line] >= 0 } {
+      if { [regexp {^Net: (\S+)} $line -> name] } {
+        lappend nets $name
+      }
+    }
+    close $stream
+  }
+  return [lsort -unique $nets]
+}
+
+# Pass 1: the trunk nets alone
+set zdr_trunks [zdr_trunk_nets]
+if { [llength $zdr_trunks] == 0 } {
+  utl::error FLW 970 "No clock trunk nets (ztrunk_*) to route first."
+}
+set zdr_hidden {}
+foreach net [$::zdr_block getNets] {
+  set type [$net getSigType]
+  if { [$net isSpecial] || $type == "POWER" || $type == "GROUND" || [zdr_is_trunk $net] } {
+    continue
+  }
+  $net setSpecial
+  lappend zdr_hidden $net
+}
+puts "detail_route: pass 1 routes [llength $zdr_trunks] trunk nets on met1 to met5,\
+  [llength $zdr_hidden] other nets held back"
 set_routing_layers -signal met1-met5 -clock met4-met5
+log_cmd detailed_route {*}$::zdr_args
+
+# Antenna rounds for the trunk nets only, while the rest are still held back
+set zdr_round 0
+while { 1 } {
+  set file $::env(REPORTS_DIR)/5_2_trunk_antennas_$zdr_round.log
+  check_antennas -report_file $file
+  set nets [zdr_report_nets $file]
+  puts "detail_route: trunk antenna round $zdr_round, [llength $nets] nets break the rule"
+  if { ![llength $nets] || $zdr_round >= 3 } {
+    break
+  }
+  incr zdr_round
+  if { ![repair_antennas -diode_only] } {
+    break
+  }
+  log_cmd detailed_route {*}$::zdr_args
+}
+
+foreach net $zdr_hidden {
+  $net clearSpecial
+}
+
+# Freeze the routed trunk wires
+set zdr_open {}
+foreach net $zdr_trunks {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    lappend zdr_open [$net getName]
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set point {}
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == 12 } {
+      break
+    } elseif { $op == 0 && $layer == "NULL" } {
+      set layer [$decoder getLayer]
+    } elseif { $op == 4 && $layer != "NULL" } {
+      set point [$decoder getPoint]
+      break
+    } elseif { $op == 5 && $layer != "NULL" } {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+      break
+    }
+  }
+  if { $layer == "NULL" || [llength $point] != 2 } {
+    lappend zdr_open [$net getName]
+    continue
+  }
+  $wire detach
+  set fixed [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $fixed
+  $encoder newPath $layer FIXED
+  $encoder addPoint {*}$point
+  $encoder addPoint {*}$point
+  $encoder end
+  odb::dbWire_append $fixed $wire
+  lappend ::zdr_frozen $net $wire
+}
+if { [llength $zdr_open] } {
+  utl::error FLW 971 "Trunk nets without a routed wire after the first pass: [join $zdr_open { }]"
+}
+puts "detail_route: [expr { [llength $::zdr_frozen] / 2 }] trunk nets frozen; pass 2 routes the rest on met1 to met4"
+
+# Pass 2 is the flow's own detailed route and antenna rounds
+set_routing_layers -signal met1-met4
