@@ -12,8 +12,11 @@
 # with a FIXED path. Each trunk net's wire therefore gets one FIXED
 # zero-length segment at one of its own points ahead of a copy of its routed
 # wire, and the post-route hook puts the routed wire back. Nets left out of the
-# first pass are marked special for it (the router skips special nets), and
-# back again after.
+# first pass have their cell pins disconnected for it (ports stay, since the
+# router's reader stops on a port without a net), with their guides kept
+# aside, and are joined again after. Marking them special instead stopped the router's
+# writer (DRT-0300, preferred access point not found), and it reads a special
+# net's guides all the same (DRT-0218).
 
 set ::zdr_block [ord::get_db_block]
 set ::zdr_frozen {}
@@ -56,16 +59,35 @@ if { [llength $zdr_trunks] == 0 } {
   utl::error FLW 970 "No clock trunk nets (ztrunk_*) to route first."
 }
 set zdr_hidden {}
+set zdr_touch {}
 foreach net [$::zdr_block getNets] {
   set type [$net getSigType]
   if { [$net isSpecial] || $type == "POWER" || $type == "GROUND" || [zdr_is_trunk $net] } {
     continue
   }
-  $net setSpecial
-  lappend zdr_hidden $net
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  set iterms [$net getITerms]
+  if { [$net isDoNotTouch] } {
+    $net setDoNotTouch 0
+    lappend zdr_touch $net
+  }
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if { [$inst isDoNotTouch] } {
+      $inst setDoNotTouch 0
+      lappend zdr_touch $inst
+    }
+    $iterm disconnect
+  }
+  $net clearGuides
+  lappend zdr_hidden $net $iterms $guides
 }
 puts "detail_route: pass 1 routes [llength $zdr_trunks] trunk nets on met1 to met5,\
-  [llength $zdr_hidden] other nets held back"
+  [expr { [llength $zdr_hidden] / 3 }] other nets held back"
 set_routing_layers -signal met1-met5 -clock met4-met5
 log_cmd detailed_route {*}$::zdr_args
 
@@ -86,9 +108,27 @@ while { 1 } {
   log_cmd detailed_route {*}$::zdr_args
 }
 
-foreach net $zdr_hidden {
-  $net clearSpecial
+set zdr_guides 0
+foreach {net iterms guides} $zdr_hidden {
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach item $guides {
+    lassign $item layer via_layer box congested term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    if { $term } {
+      $guide setIsConnectedToTerm 1
+    }
+    if { $jumper } {
+      $guide setIsJumper 1
+    }
+    incr zdr_guides
+  }
 }
+foreach object [lsort -unique $zdr_touch] {
+  $object setDoNotTouch 1
+}
+puts "detail_route: [expr { [llength $zdr_hidden] / 3 }] nets and $zdr_guides guides back for pass 2"
 
 # Freeze the routed trunk wires
 set zdr_open {}
