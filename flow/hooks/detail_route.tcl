@@ -3,8 +3,9 @@
 # The router takes one layer range for all nets. With met5 open to it for the
 # trunks, run r6 left 282 signal nets with met5 wire, and several trunk nets
 # ran for hundreds of um on met3 beside signal wires that had taken the met4
-# and met5 tracks of their guides. So the trunk nets (ztrunk_*, each with the
-# double-width rule) are routed first, alone, on met1 to met5, with antenna
+# and met5 tracks of their guides. So the trunk nets (clock nets named
+# ztrunk_* or with the double-width rule, which includes the clock ports'
+# nets) are routed first, alone, on met1 to met5, with antenna
 # rounds of their own. Their wires are then frozen and every other net is
 # routed on met1 to met4 around them.
 #
@@ -25,7 +26,8 @@ set ::zdr_args [concat [list -output_drc $::env(REPORTS_DIR)/5_2_trunk_drc.rpt] 
   : {-droute_end_iter 64 -verbose 1} }]]
 
 proc zdr_is_trunk { net } {
-  return [expr { [string match ztrunk_* [$net getName]] && [$net getSigType] == "CLOCK" }]
+  return [expr { [$net getSigType] == "CLOCK" \
+    && ([string match ztrunk_* [$net getName]] || [$net getNonDefaultRule] != "NULL") }]
 }
 
 proc zdr_trunk_nets { } {
@@ -108,13 +110,23 @@ while { 1 } {
   log_cmd detailed_route {*}$::zdr_args
 }
 
+# Put the other nets back, with any met5 guide moved to met3
+# The global router gave 484 signal nets of r6 a met5 guide, which the second
+# pass cannot use (DRT-0155, guide outside the routing range).
+set zdr_met3 [[ord::get_db_tech] findLayer met3]
 set zdr_guides 0
+set zdr_lowered 0
 foreach {net iterms guides} $zdr_hidden {
   foreach iterm $iterms {
     $iterm connect $net
   }
   foreach item $guides {
     lassign $item layer via_layer box congested term jumper
+    if { [$layer getName] == "met5" } {
+      set layer $zdr_met3
+      set via_layer $zdr_met3
+      incr zdr_lowered
+    }
     set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
     if { $term } {
       $guide setIsConnectedToTerm 1
@@ -128,7 +140,8 @@ foreach {net iterms guides} $zdr_hidden {
 foreach object [lsort -unique $zdr_touch] {
   $object setDoNotTouch 1
 }
-puts "detail_route: [expr { [llength $zdr_hidden] / 3 }] nets and $zdr_guides guides back for pass 2"
+puts "detail_route: [expr { [llength $zdr_hidden] / 3 }] nets and $zdr_guides guides back for pass 2,\
+  $zdr_lowered met5 guides moved to met3"
 
 # Freeze the routed trunk wires
 set zdr_open {}
@@ -170,6 +183,10 @@ foreach net $zdr_trunks {
   $encoder end
   odb::dbWire_append $fixed $wire
   lappend ::zdr_frozen $net $wire
+
+  # Drop the trunk's guides, since the router checks them against its range
+  # (DRT-0155) even for a frozen net
+  $net clearGuides
 }
 if { [llength $zdr_open] } {
   utl::error FLW 971 "Trunk nets without a routed wire after the first pass: [join $zdr_open { }]"
