@@ -18,8 +18,8 @@ ORFS_PLACE_IN    = flow/hooks/global_place.tcl flow/hooks/dout1_buffers.tcl flow
                    flow/hooks/scan_enable_tree.tcl \
                    flow/hooks/place.tcl
 ORFS_CTS_IN      = flow/cts.tcl flow/hooks/trunk.tcl flow/hooks/net_repair.tcl flow/hooks/post_cts.tcl
-ORFS_ROUTE_IN    = flow/hooks/global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/trunk_guides.tcl \
-                   flow/hooks/detail_route.tcl flow/hooks/post_detail_route.tcl
+ORFS_GRT_IN      = flow/hooks/global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/trunk_guides.tcl
+ORFS_DRT_IN      = flow/hooks/detail_route.tcl flow/hooks/post_detail_route.tcl
 ORFS_ECO_IN      = flow/eco.tcl
 ORFS_FINAL_IN    = flow/names.tcl
 
@@ -34,7 +34,8 @@ ZAE_STAMP_LOG := $(shell python3 scripts/stamp.py $(ORFS_STAMPS)/views.sha scrip
   python3 scripts/stamp.py $(ORFS_STAMPS)/floorplan.sha $(ORFS_FLOORPLAN_IN); \
   python3 scripts/stamp.py $(ORFS_STAMPS)/place.sha $(ORFS_PLACE_IN); \
   python3 scripts/stamp.py $(ORFS_STAMPS)/cts.sha $(ORFS_CTS_IN); \
-  python3 scripts/stamp.py $(ORFS_STAMPS)/route.sha $(ORFS_ROUTE_IN); \
+  python3 scripts/stamp.py $(ORFS_STAMPS)/grt.sha $(ORFS_GRT_IN); \
+  python3 scripts/stamp.py $(ORFS_STAMPS)/drt.sha $(ORFS_DRT_IN); \
   python3 scripts/stamp.py $(ORFS_STAMPS)/eco.sha $(ORFS_ECO_IN); \
   python3 scripts/stamp.py $(ORFS_STAMPS)/final.sha $(ORFS_FINAL_IN))
 endif
@@ -73,12 +74,12 @@ $(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb $(ORFS_STAMPS)/cts.sha
 
 grt: $(ORFS_RESULTS)/5_1_grt.odb
 
-$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb $(ORFS_STAMPS)/route.sha
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb $(ORFS_STAMPS)/grt.sha
 	$(ORFS_MAKE) do-5_1_grt
 
 route: $(ORFS_RESULTS)/5_route.odb
 
-$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb $(ORFS_STAMPS)/drt.sha
 	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair of slew, capacitance and setup on the routed database, against
