@@ -92,9 +92,9 @@ $(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_route.odb $(ORFS_STAMPS)/eco.sha
 
 final: $(ORFS_RESULTS)/6_final.odb
 
-# The repaired database stands in for the fill step's (the fill cells were
-# placed before detailed routing), and gets its net names mended before the
-# final report
+# The repaired database stands in for the density fill step's, which only
+# copies its input since the flow's USE_FILL is 0, and gets its net names
+# mended before the final report
 $(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_STAMPS)/final.sha
 	cp $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_RESULTS)/6_1_fill.odb
 	cp $(ORFS_RESULTS)/5_4_eco.sdc $(ORFS_RESULTS)/6_1_fill.sdc
