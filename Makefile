@@ -16,7 +16,7 @@ help:
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make bench     signoff lock, design and bench checks"
 	@echo "make function  bench with mutants, the FIFO test and the four-state test"
-	@echo "make synth, floorplan, place, cts, grt, route, final, gds   the flow stages"
+	@echo "make synth, floorplan, place, cts, grt, route, eco, final, gds   the flow stages"
 	@echo "make place-ci  the CI placement variant"
 	@echo "make ci        what CI runs"
 	@echo "make views     hand-off views of the routed block, read back once"
