@@ -393,24 +393,28 @@ starting 45%. The project's floorplan check holds it to 45% within 2 points.
      - Place (core coordinates, um)
      - Orientation
    * - Ring macro, bits 31:0 (``u_ring_lo``)
-     - x 100, y 40
+     - x 100, y 41.8
      - R0
    * - Ring macro, bits 63:32 (``u_ring_hi``)
      - x 100, top edge at y 1470
      - MX
    * - Parity columns c0 to c3, south row
-     - x 680, 1463.1, 2246.2, 3029.3, y 40
+     - x 680, 1463.1, 2246.2, 3029.3, y 42.78
      - R0
    * - Parity columns c0 to c3, north row
-     - same x, top edge at y 1470
+     - same x, top edge at y 1468.34
      - MX
+
+The rows stand up to 3.2 um off a round 40 um so that each port 1 edge cuts
+its 6.9 um global-routing cell close to the cell boundary (Langen-ZAE physical
+flow, Floorplan).
 
 The even group is columns c0 and c1 (``u_even_b0`` to ``b3``), the odd group
 c2 and c3 (``u_odd_b0`` to ``b3``), with bits 63:0 in the south row. Both rows
 turn port 1 to the centre channel, which is 592 um high and holds the parity
 logic next to its macros and the 128-bit path. Port 0 pins face the die edge
-and are reached through the 100 um gaps between macros and a 40 um channel
-along each long edge. Intake, allocator and tracker sit in the west 680 um.
+and are reached through the 100 um gaps between macros and a channel of
+about 40 um along each long edge (37.6 to 42.3 um placed in run r6). Intake, allocator and tracker sit in the west 680 um.
 Dispatch, the staging and acknowledgment FIFOs and the channel clock tree fill
 the east 1268 um, each channel in the band of its pins. The data path, the
 drain path and the acknowledgment path each get one ``zae_relay`` stage,
@@ -510,7 +514,7 @@ works on run-time copies of the views without that transition limit, the SDC
 sets the block's own limit, and those pins are listed for sign-off with their
 reason. Every ``dout1`` pin gets a buffer within 100 um, and every SRAM input
 pin (``din0``, ``addr0``, ``addr1``, ``wmask0``, ``csb0``, ``csb1``, ``web0``)
-a ``buf_2`` 15 um outside the halo. The views carry no antenna gate area,
+a ``buf_2`` 15 um from the macro edge, 5 um outside the halo. The views carry no antenna gate area,
 the run-time views give each input 0.06 um2, and a long wire into such a pin
 took up to 57 diodes in run r4.
 
