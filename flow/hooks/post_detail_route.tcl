@@ -1,14 +1,32 @@
-# After detailed routing: the trunk nets get their routed wires back
+# Signal wire on met5
 
-# The pre-route hook froze each trunk net's wire behind a FIXED zero-length
-# segment for the second pass (flow/hooks/detail_route.tcl); the copy with
-# that segment is dropped and the routed wire attached again.
-if { ![info exists ::zdr_frozen] } {
-  utl::error FLW 972 "The pre-route hook left no list of frozen trunk nets."
+# The router may take met5 for a signal net, since the layer range that it is
+# given for the trunks holds for every net. Name those nets in the route log.
+set zpr_met5 [[ord::get_db_tech] findLayer met5]
+set zpr_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  set type [$net getSigType]
+  if { $type == "CLOCK" || $type == "POWER" || $type == "GROUND" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == 12 } {
+      break
+    }
+    if { (($op == 0 || $op == 1) && [$decoder getLayer] == $zpr_met5)
+         || ($op == 7 && [[$decoder getTechVia] getTopLayer] == $zpr_met5)
+         || ($op == 6 && [[$decoder getVia] getTopLayer] == $zpr_met5) } {
+      lappend zpr_nets [$net getName]
+      break
+    }
+  }
 }
-foreach {net wire} $::zdr_frozen {
-  odb::dbWire_destroy [$net getWire]
-  $wire attach $net
-}
-puts "post_detail_route: [expr { [llength $::zdr_frozen] / 2 }] trunk nets thawed"
-set ::zdr_frozen {}
+puts "post_detail_route: [llength $zpr_nets] signal nets with met5 wire\
+  [expr { [llength $zpr_nets] ? "([join [lrange $zpr_nets 0 9] { }] ...)" : "" }]"
