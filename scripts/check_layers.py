@@ -14,7 +14,7 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_splash", "-no_init", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
 
 # Names of the cells that placement and repair add, as in scripts/check_floorplan.py
-FLOW_ADDED = re.compile(r"^(input|output|place|wire|rebuffer|split|clone|hold|clkbuf_|clkload|delaybuf)\d|_dout1_buf_\d+$")
+FLOW_ADDED = re.compile(r"^(input|output|place|wire|rebuffer|split|clone|hold|clkbuf_|clkload|delaybuf)\d|_dout1_buf_\d+$|_in_buf_[a-z0-9_]+$")
 
 # Names of the clock tree cells, which come after the placement that check_floorplan.py sees.
 # The tree builder puts the clock net's name, escaped slashes and all, into the
