@@ -14,12 +14,16 @@
 #   ZAE_ECO_CAP_MARGIN    percent below the capacitance limit (10)
 #   ZAE_ECO_SETUP_MARGIN  setup margin of repair_timing, in ns (0.05)
 #   ZAE_ECO_CASE_ANALYSIS 1 holds scan_en and test_mode at 0 as sign-off does (1)
-#   ZAE_ECO_STOP          "report" ends after the first report, without writing
+#   ZAE_ECO_TIMING_WIRE   capacitance and resistance scales of the timing wire model (1.15 1.2)
+#   ZAE_ECO_TIMING_ROUNDS most rounds of setup repair (2)
+#   ZAE_ECO_STOP          "report" ends after the first report, "repaired" after
+#                         the repair report, both without writing
 #   ZAE_ECO_CHECKPOINT    1 also writes 5_4_eco_drt.odb after the first detailed route
+#   ZAE_ECO_REROUTE_NETS  kept nets to route again, as the stage names them after DRT-1231
 #   MAX_REPAIR_ANTENNAS_ITER_DRT  antenna rounds after detailed routing (5, as the flow)
 
 set ::zeco_script [file normalize [info script]]
-if { ![info exists ::env(ZAE_ECO_EXTRACT_DB)] } {
+if { ![info exists ::env(ZAE_ECO_EXTRACT_DB)] && ![info exists ::env(ZAE_ECO_SHIFT_DB)] } {
   utl::set_metrics_stage "eco__{}"
 }
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -130,6 +134,58 @@ proc zeco_extract { tag db } {
   puts "eco: read the SPEF of $tag for $::zeco_corners, [expr { [llength $renamed] / 2 }] nets renamed meanwhile"
 }
 
+# The child: time one database in shift mode from its extracted parasitics
+if { [info exists ::env(ZAE_ECO_SHIFT_DB)] } {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(ZAE_ECO_SHIFT_DB)
+  if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set renamed [zeco_rename_clashes [ord::get_db_block]]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ZAE_ECO_SHIFT_SPEF)_$corner.spef
+  }
+  foreach {net name} $renamed {
+    $net rename $name
+  }
+  set ::env(ZAE_MODE) shift
+  set ::env(ZAE_CASE_ANALYSIS) 1
+  set ::clock_tree_built 1
+  source $::env(ZAE_SDC)
+  set_propagated_clock [all_clocks]
+  puts [format "eco: shift setup %.3f ns (%d endpoints), hold %.3f ns (%d endpoints)" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
+  report_checks -path_delay min -group_path_count 3 -format end -digits 3
+  exit
+}
+
+proc zeco_shift_check { tag db } {
+  set ::env(ZAE_ECO_SHIFT_DB) $db
+  set ::env(ZAE_ECO_SHIFT_SPEF) $::env(RESULTS_DIR)/5_4_eco_$tag
+  set exe [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable] }]
+  set log $::env(LOG_DIR)/5_4_eco_shift_$tag.log
+  set code [catch { exec $exe -exit -no_init -no_splash -threads [zeco_env NUM_CORES 4] \
+    $::zeco_script >& $log } message]
+  unset ::env(ZAE_ECO_SHIFT_DB) ::env(ZAE_ECO_SHIFT_SPEF)
+  set line ""
+  set stream [open $log]
+  while { [gets $stream text] >= 0 } {
+    if { [string match "eco: shift setup *" $text] } {
+      set line $text
+    }
+  }
+  close $stream
+  if { $code || ![regexp {setup (\S+) ns .*hold (\S+) ns} $line -> setup hold] } {
+    utl::error FLW 965 "The shift mode check failed, see $log: $message"
+  }
+  dict set ::zeco_figures $tag shift_setup $setup
+  dict set ::zeco_figures $tag shift_hold $hold
+  puts "eco: $tag [string range $line 5 end] (from $log)"
+}
+
 # Load the design as load_design does, but without an SDC, so that the flow's
 # SDC is read once, after the tree, as in hooks/post_cts.tcl
 zeco_step load {
@@ -189,6 +245,7 @@ proc zeco_report { tag } {
   set line [format "eco: %-7s setup %.3f ns (%d endpoints, TNS %.3f), hold %.3f ns (%d endpoints)" \
     $tag $setup $setup_ends $tns $hold $hold_ends]
   dict set ::zeco_figures $tag setup $setup
+  dict set ::zeco_figures $tag tns $tns
   dict set ::zeco_figures $tag hold $hold
   foreach corner $::zeco_corners {
     set counts {}
@@ -216,6 +273,7 @@ proc zeco_report { tag } {
 
 zeco_step "report before" {
   zeco_report before
+  zeco_shift_check before $::env(RESULTS_DIR)/5_route.odb
 }
 
 if { $::zeco_stop eq "report" } {
@@ -355,11 +413,151 @@ est::set_parasitics_src placement
 set ::zeco_scene [sta::cmd_scene]
 set ::zeco_wire_res [sta::resistance_sta_ui [expr { [est::wire_signal_resistance $::zeco_scene] * 1e-6 }]]
 set ::zeco_wire_cap [sta::capacitance_sta_ui [expr { [est::wire_signal_capacitance $::zeco_scene] * 1e-6 }]]
-proc zeco_wire_scale { scale } {
-  set_wire_rc -signal -resistance $::zeco_wire_res -capacitance [expr { $::zeco_wire_cap * $scale }]
+proc zeco_wire_scale { scale { res_scale 1.0 } } {
+  set_wire_rc -signal -resistance [expr { $::zeco_wire_res * $res_scale }] \
+    -capacitance [expr { $::zeco_wire_cap * $scale }]
   puts [format "eco: signal wire model %.4g ohm/um, %.4g fF/um" \
     [expr { [est::wire_signal_resistance $::zeco_scene] * 1e-6 }] \
     [expr { [est::wire_signal_capacitance $::zeco_scene] * 1e9 }]]
+}
+
+# Time the changed nets with a model fitted to the routed wires
+# With every data net of r6's routed database estimated and the clock nets
+# extracted, 1.15 times the platform's capacitance and 1.2 times its
+# resistance gave endpoint slacks 12 ps below the extracted ones (median; p10
+# -0.12 ns, p90 +0.14 ns). At the 1.6 times of the slew pass they came out
+# 0.6 ns low, so each net that repair_timing touched looked that much slower
+# than routed, and its moves on the mapper's paths spread the loss: setup
+# went from -0.30 to -0.75 ns.
+set ::zeco_timing_model [zeco_env ZAE_ECO_TIMING_WIRE "1.15 1.2"]
+
+# Nets whose pins changed, or whose cells are new or moved, since the start
+proc zeco_changed_nets { cells pins } {
+  set moved {}
+  dict for {name after} $cells {
+    if { ![dict exists $::zeco_cells_before $name] } {
+      dict set moved $name 1
+      continue
+    }
+    lassign [dict get $::zeco_cells_before $name] master location orient
+    lassign $after master2 location2 orient2
+    if { $location ne $location2 || $orient ne $orient2 } {
+      dict set moved $name 1
+    }
+  }
+  set changed {}
+  dict for {name list} $pins {
+    if { ![dict exists $::zeco_pins_before $name] || [dict get $::zeco_pins_before $name] ne $list } {
+      dict set changed $name 1
+      continue
+    }
+    foreach pin $list {
+      if { [dict exists $moved [string range $pin 0 [expr { [string last / $pin] - 1 }]]] } {
+        dict set changed $name 1
+        break
+      }
+    }
+  }
+  return $changed
+}
+
+# Merge two SPEFs: the listed nets from the extracted one, the rest estimated
+set ::zeco_spef_merge {
+import sys
+extracted, estimated, kept, out = sys.argv[1:5]
+plain = lambda name: name.replace('\\', '')
+keep = set(plain(line.strip()) for line in open(kept) if line.strip())
+ohms = {'OHM': 1.0, 'KOHM': 1000.0}
+units = {}
+names = {}
+with open(out, 'w') as merged:
+    header = True
+    in_map = take = False
+    for line in open(extracted):
+        if header:
+            if not line.startswith('*D_NET'):
+                if line.startswith('*R_UNIT') or line.startswith('*C_UNIT'):
+                    units[line.split()[0]] = line.split()[2]
+                if line.startswith('*NAME_MAP'):
+                    in_map = True
+                elif in_map:
+                    word = line.split()
+                    if len(word) == 2 and word[0][1:].isdigit():
+                        names[word[0]] = word[1]
+                merged.write(line)
+                continue
+            header = False
+        if line.startswith('*D_NET'):
+            word = line.split()
+            take = plain(names.get(word[1], word[1])) in keep
+        if take:
+            merged.write(line)
+    scale = 1.0
+    take = False
+    section = None
+    for line in open(estimated):
+        if line.startswith('*R_UNIT'):
+            scale = ohms[line.split()[2]] / ohms[units['*R_UNIT']]
+        if line.startswith('*C_UNIT') and line.split()[2] != units['*C_UNIT']:
+            sys.exit('capacitance units differ')
+        if line.startswith('*D_NET'):
+            take = plain(line.split()[1]) not in keep
+            section = None
+        if not take:
+            continue
+        if line.startswith('*RES'):
+            section = 'res'
+        elif line.startswith('*END'):
+            section = None
+        elif section == 'res':
+            word = line.split()
+            if len(word) >= 4:
+                line = '%s %s %s %.6g\n' % (word[0], word[1], word[2], float(word[3]) * scale)
+        merged.write(line)
+}
+
+# Give every net consistent parasitics again
+# The resizer keeps the estimate that a net got under the wire model of its
+# own pass, so nets of the slew passes stay at 1.6 or 3 times, and it leaves
+# the nets of moved cells as they were before the move. Here the unchanged
+# nets get their extracted parasitics back and every changed net the timing
+# model's estimate from its placed pins.
+proc zeco_resync { tag } {
+  zeco_wire_scale {*}$::zeco_timing_model
+  lassign [zeco_snapshot] cells pins
+  set changed [zeco_changed_nets $cells $pins]
+  set renamed [zeco_rename_clashes $::zeco_block]
+  set original {}
+  foreach {net name} $renamed {
+    dict set original [$net getName] $name
+  }
+  set prefix $::env(RESULTS_DIR)/5_4_eco_$tag
+  set stream [open ${prefix}_kept.txt w]
+  foreach net [$::zeco_block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set name [$net getName]
+    if { [dict exists $original $name] } {
+      set name [dict get $original $name]
+    }
+    if { ![dict exists $changed $name] } {
+      puts $stream [$net getName]
+    }
+  }
+  close $stream
+  estimate_parasitics -placement -spef_file ${prefix}_estimate.spef
+  foreach corner $::zeco_corners {
+    exec python3 -c $::zeco_spef_merge $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef \
+      ${prefix}_estimate_$corner.spef ${prefix}_kept.txt ${prefix}_$corner.spef
+    read_spef -corner $corner ${prefix}_$corner.spef
+    file delete ${prefix}_estimate_$corner.spef ${prefix}_$corner.spef
+  }
+  file delete ${prefix}_kept.txt
+  foreach {net name} $renamed {
+    $net rename $name
+  }
+  puts "eco: $tag: [dict size $changed] changed nets estimated, the others extracted"
 }
 
 # Names from report_check_types: a port, or an instance and its pin
@@ -421,6 +619,64 @@ zeco_step "free constant drivers" {
   puts "eco: $freed constant drivers of nets over the slew limit marked unknown"
 }
 
+# Place the new and resized cells, with every other cell LOCKED
+# The slew pass puts long-wire buffers along each net's Steiner tree, and on
+# the SRAM input nets that tree crosses the macro: in r6, 138 of 416 new cells
+# sat on a macro, and detailed placement then moved them by up to 224 um. So
+# every repair is placed at once and timed again from where its cells landed.
+proc zeco_legalize { tag } {
+  set locked {}
+  foreach inst [$::zeco_block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::zeco_cells_before $name] } {
+      continue
+    }
+    lassign [dict get $::zeco_cells_before $name] master location orient status
+    if { [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location
+         && [$inst getOrient] eq $orient && $status in {PLACED LOCKED} } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst $status
+    }
+  }
+  source_step_tcl PRE DETAIL_PLACE
+  set_placement_padding -global \
+    -left [zeco_env CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0] \
+    -right [zeco_env CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0]
+  set free {}
+  foreach inst [$::zeco_block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      lappend free $inst [$inst getLocation]
+    }
+  }
+  log_cmd detailed_placement
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+  }
+  set moves {}
+  set far 0
+  foreach {inst location} $free {
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double([$::zeco_block getDbUnitsPerMicron]) }]
+    if { $distance > 20 } {
+      incr far
+    }
+    lappend moves [list $distance [$inst getName] [[$inst getMaster] getName]]
+  }
+  puts "eco: $tag: [expr { [llength $locked] / 2 }] unchanged cells locked,\
+    [expr { [llength $free] / 2 }] placed, $far of them moved more than 20 um"
+  foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 4] {
+    puts [format "eco: moved %.1f um: %s (%s)" {*}$move]
+  }
+  # A diode that antenna repair put against a tie cell breaks the tie cells'
+  # padding already in 5_route.odb (r4; r6 at u_parity/u_even_b3/u_macro_94),
+  # so a failed check is reported only
+  if { [catch { check_placement -verbose } message] } {
+    puts "eco: check_placement: $message"
+  }
+}
+
+# Repair slew and capacitance
 zeco_step "repair_design 1" {
   zeco_wire_scale 1.6
   log_cmd repair_design -slew_margin $::zeco_slew_margin -cap_margin $::zeco_cap_margin -verbose
@@ -470,17 +726,55 @@ zeco_step "buffer port nets" {
   }
   puts "eco: $buffered buffers on output port nets"
 }
-zeco_wire_scale 1.6
 
-zeco_step "repair_timing -setup" {
-  set args [list -setup -setup_margin $::zeco_setup_margin -skip_buffer_removal -skip_gate_cloning -verbose]
-  append_env_var args SETUP_MOVE_SEQUENCE -sequence 1
-  append_env_var args TNS_END_PERCENT -repair_tns 1
-  log_cmd repair_timing {*}$args
+zeco_step "place design repair" {
+  zeco_legalize design
+  zeco_resync design
+}
+
+# Repair again the nets that placement stretched
+set ::zeco_left [zeco_violators max_slew slow placed]
+zeco_say "$::zeco_left pins over the slew limit at slow once placed"
+if { $::zeco_left } {
+  zeco_step "repair_design 3" {
+    zeco_wire_scale 1.6
+    log_cmd repair_design -slew_margin $::zeco_slew_margin -cap_margin $::zeco_cap_margin -verbose
+    zeco_legalize design3
+    zeco_resync design3
+  }
+}
+
+# Repair setup in rounds, each placed and timed again
+# Buffer removal stays off here as in the flow (SKIP_BUFFER_REMOVAL), since it
+# could take out the long-wire buffers that the slew passes just put in.
+set ::zeco_timing_rounds [zeco_env ZAE_ECO_TIMING_ROUNDS 2]
+for { set round 1 } { $round <= $::zeco_timing_rounds } { incr round } {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if { $setup >= $::zeco_setup_margin } {
+    break
+  }
+  zeco_step "repair_timing -setup $round" {
+    zeco_wire_scale {*}$::zeco_timing_model
+    set args [list -setup -setup_margin $::zeco_setup_margin -skip_buffer_removal -skip_gate_cloning -verbose]
+    append_env_var args SETUP_MOVE_SEQUENCE -sequence 1
+    append_env_var args TNS_END_PERCENT -repair_tns 1
+    log_cmd repair_timing {*}$args
+    zeco_legalize timing$round
+    zeco_resync timing$round
+  }
+  set now [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  zeco_say [format "setup after round %d: %.3f ns (%.3f ns before it)" $round $now $setup]
+  if { $now <= $setup } {
+    break
+  }
 }
 
 zeco_step "report repaired" {
   zeco_report repaired
+}
+if { $::zeco_stop eq "repaired" } {
+  zeco_say "stopping after the repair report (ZAE_ECO_STOP=repaired)"
+  exit
 }
 set ::zeco_hold_after_setup [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set ::zeco_hold_before [dict get $::zeco_figures before hold]
@@ -489,54 +783,101 @@ zeco_say [format "hold after setup repair %.3f ns (before %.3f ns, margin %.3f n
 if { $::zeco_hold_after_setup < min($::zeco_hold_before, $::zeco_hold_margin) } {
   zeco_step "repair_timing -hold" {
     log_cmd repair_timing -hold -hold_margin $::zeco_hold_margin -setup_margin 0 -verbose
+    zeco_legalize hold
+    zeco_resync hold
   }
 }
 
-# Place the new and resized cells, with every other cell LOCKED
-zeco_step detailed_placement {
-  set locked {}
-  foreach inst [$::zeco_block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $::zeco_cells_before $name] } {
+# Find kept wires that end on a pin across a worker boundary from its access
+# The router takes up every kept net in its first three iterations, one
+# worker of 7 by 7 routing cells at a time, at offsets of 0, -2 and -5 cells.
+# A worker takes a pin whose shape meets the net's wire inside its box, and
+# stops with DRT-1231 when none of the pin's access points lies in that box.
+# In r6 that was u_stage1/ch_tuser[11]$_DFFE_PN0P_/RESET_B: its wire ends at
+# x = 4974.9 um, on a worker boundary that its met1 shape crosses by 55 nm,
+# and its three access points lie left of it. No new or moved cell was near.
+# Such wires are found where a wire point on a pin lies on a boundary that
+# all the pin's preferred access points are on one side of (110 signal nets in
+# r6 besides the changed ones, a superset), and those nets are routed again
+# from their guides.
+proc zeco_access_risk_nets { skip } {
+  set grid [$::zeco_block getGCellGrid]
+  set lines {}
+  foreach axis {x y} values [list [$grid getGridX] [$grid getGridY]] {
+    set index 0
+    foreach value $values {
+      if { $index % 7 in {0 2 5} } {
+        dict set lines $axis $value 1
+      }
+      incr index
+    }
+  }
+  set risky {}
+  foreach net [$::zeco_block getNets] {
+    set name [$net getName]
+    if { [$net getSigType] ni {SIGNAL} || [$net getWire] == "NULL" || [dict exists $skip $name]
+         || [dict exists $::zeco_clock_names $name] } {
       continue
     }
-    lassign [dict get $::zeco_cells_before $name] master location orient status
-    if { [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location
-         && [$inst getOrient] eq $orient && $status in {PLACED LOCKED} } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst $status
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      lassign [$inst getLocation] x0 y0
+      set points {}
+      foreach point [$iterm getPrefAccessPoints] {
+        lassign [$point getPoint] x y
+        lappend points [expr { $x0 + $x }] [expr { $y0 + $y }]
+      }
+      if { [llength $points] } {
+        lappend pins [$iterm getBBox] $points
+      }
+    }
+    if { ![llength $pins] } {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set found 0
+    while { !$found } {
+      set op [$decoder next]
+      if { $op == 12 } {
+        break
+      } elseif { $op == 4 } {
+        lassign [$decoder getPoint] x y
+      } elseif { $op == 5 } {
+        lassign [$decoder getPoint_ext] x y
+      } else {
+        continue
+      }
+      foreach {box points} $pins {
+        if { $x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax] } {
+          continue
+        }
+        foreach axis {x y} value [list $x $y] offset {0 1} {
+          if { ![dict exists $lines $axis $value] } {
+            continue
+          }
+          set below 0
+          set above 0
+          foreach {px py} $points {
+            set coordinate [expr { $offset ? $py : $px }]
+            incr below [expr { $coordinate < $value }]
+            incr above [expr { $coordinate > $value }]
+          }
+          if { $below * 2 == [llength $points] || $above * 2 == [llength $points] } {
+            set found 1
+          }
+        }
+      }
+    }
+    if { $found } {
+      dict set risky $name 1
     }
   }
-  zeco_say "locked [expr { [llength $locked] / 2 }] unchanged cells"
-  source_step_tcl PRE DETAIL_PLACE
-  set_placement_padding -global \
-    -left [zeco_env CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0] \
-    -right [zeco_env CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0]
-  set free {}
-  foreach inst [$::zeco_block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      lappend free $inst [$inst getLocation]
-    }
-  }
-  log_cmd detailed_placement
-  foreach {inst status} $locked {
-    $inst setPlacementStatus $status
-  }
-  set moves {}
-  foreach {inst location} $free {
-    lassign $location x0 y0
-    lassign [$inst getLocation] x1 y1
-    lappend moves [list [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double([$::zeco_block getDbUnitsPerMicron]) }] \
-      [$inst getName] [[$inst getMaster] getName]]
-  }
-  foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 4] {
-    puts [format "eco: moved %.1f um: %s (%s)" {*}$move]
-  }
-  # A diode that antenna repair put against a tie cell in r4 breaks the tie
-  # cells' padding already in 5_route.odb, so a failed check is reported only
-  if { [catch { check_placement -verbose } message] } {
-    puts "eco: check_placement: $message"
-  }
+  return $risky
 }
 
 # Find what changed, and destroy the wires of nets whose pins changed or moved
@@ -599,9 +940,17 @@ zeco_step "destroy changed wires" {
     close $stream
   }
 
+  # Route again the kept nets that the router could not take up, and any named
+  set risky [zeco_access_risk_nets [dict merge $dirty $drc_nets]]
+  foreach name [zeco_env ZAE_ECO_REROUTE_NETS ""] {
+    if { [$::zeco_block findNet $name] != "NULL" } {
+      dict set risky $name 1
+    }
+  }
+
   set destroyed 0
   set clock_hit {}
-  foreach name [concat [dict keys $dirty] [dict keys $drc_nets]] {
+  foreach name [concat [dict keys $dirty] [dict keys $drc_nets] [dict keys $risky]] {
     set net [$::zeco_block findNet $name]
     if { [dict exists $::zeco_clock_names $name] } {
       lappend clock_hit $name
@@ -614,7 +963,8 @@ zeco_step "destroy changed wires" {
   }
   puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
   puts "eco: [dict size $dirty] nets changed, [dict size $drc_nets] more from $drc_report\
-    ([join [dict keys $drc_nets] { }]), $destroyed wires destroyed"
+    ([join [dict keys $drc_nets] { }]), [dict size $risky] kept nets whose wire ends on a pin\
+    across a worker boundary, $destroyed wires destroyed"
   if { [llength $clock_hit] } {
     utl::error FLW 961 "The repair changed clock nets: [join $clock_hit { }]"
   }
@@ -682,11 +1032,23 @@ proc zeco_freeze_clocks { } {
   puts "eco: [expr { [llength $::zeco_frozen] / 2 }] clock trunk nets frozen with FIXED wires"
 }
 proc zeco_thaw_clocks { } {
+  set bare {}
   foreach {net wire} $::zeco_frozen {
-    odb::dbWire_destroy [$net getWire]
+    if { [$net getWire] == "NULL" } {
+      lappend bare [$net getName]
+    } else {
+      odb::dbWire_destroy [$net getWire]
+    }
     $wire attach $net
   }
   set ::zeco_frozen {}
+  # Name the nets that routing left without their frozen copy: on r6, after
+  # three antenna rounds, the session ended here with signal 11 in
+  # dbWire::destroy, and destroying a missing wire is the likely cause
+  if { [llength $bare] } {
+    puts "eco: [llength $bare] frozen trunk nets had lost their copy by the end of routing:\
+      [join [lrange $bare 0 9] { }]"
+  }
 }
 
 # Route as the flow's second detailed route pass does, antenna rounds
@@ -694,14 +1056,60 @@ proc zeco_thaw_clocks { } {
 # the flow's pre-route hook (which routes the trunks first and would hold
 # every other net back)
 set_routing_layers -signal met1-met4
+
+# Open met5 to signals where guides kept from the routed database use it
+# r6 was routed while the pre-route hook opened met5 to every net, and 477 of
+# its signal nets kept guides on met5; with signals held to met1 to met4 the
+# router stops on the first of them (DRT-0155). New guides stay off met5 by
+# the layer adjustment above, so only those old nets can take it again.
+set ::zeco_met5_nets 0
+foreach net [$::zeco_block getNets] {
+  if { [$net getSigType] in {POWER GROUND CLOCK} } {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    if { [[$guide getLayer] getName] eq "met5" } {
+      incr ::zeco_met5_nets
+      break
+    }
+  }
+}
+if { $::zeco_met5_nets } {
+  set_routing_layers -signal met1-met5
+  zeco_say "$::zeco_met5_nets signal nets keep guides on met5 from the routed database:\
+    signals route on met1 to met5"
+}
 zeco_step "freeze clock nets" {
   zeco_freeze_clocks
 }
 set ::zeco_drt_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt] \
   [expr { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) \
   : {-droute_end_iter 64 -verbose 1} }]]
+
+# Route, and name the net if the router still finds no access to a pin
+# A second detailed_route in the same session starts from what the failed
+# one left in memory: in a trial it began with 14,139 violations where a fresh
+# session had 8,462, and stalled near 5,700. So the stage stops, and the net
+# is given to the next run in ZAE_ECO_REROUTE_NETS.
+proc zeco_detailed_route { } {
+  set code [catch { tee -variable ::zeco_route_text [list log_cmd detailed_route {*}$::zeco_drt_args] } \
+    message options]
+  if { $code && $message eq "DRT-1231"
+       && [regexp {Pin (\S+) does not have access point} $::zeco_route_text -> pin] } {
+    set inst [$::zeco_block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+    set iterm [expr { $inst == "NULL" ? "NULL" : [$inst findITerm [file tail $pin]] }]
+    set net [expr { $iterm == "NULL" ? "NULL" : [$iterm getNet] }]
+    if { $net != "NULL" } {
+      utl::error FLW 966 "The router found no access to $pin; run the stage again with\
+        ZAE_ECO_REROUTE_NETS=\"[$net getName]\" to route that net again."
+    }
+  }
+  if { $code } {
+    return -options $options $message
+  }
+}
 zeco_step detailed_route {
-  log_cmd detailed_route {*}$::zeco_drt_args
+  zeco_detailed_route
 }
 if { [zeco_env ZAE_ECO_CHECKPOINT 0] } {
   write_db $::env(RESULTS_DIR)/5_4_eco_drt.odb
@@ -752,7 +1160,7 @@ while { 1 } {
     break
   }
   zeco_step "detailed_route $round" {
-    detailed_route {*}$::zeco_drt_args
+    zeco_detailed_route
   }
 }
 if { [file exists $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log] } {
@@ -821,6 +1229,7 @@ zeco_step "extract after" {
 }
 zeco_step "report after" {
   zeco_report after
+  zeco_shift_check after $::env(RESULTS_DIR)/5_4_eco.odb
 }
 
 # Look for nets whose extracted network leaves a pin unreached from its driver
@@ -881,10 +1290,14 @@ zeco_step "opens check" {
 puts "eco: summary"
 foreach tag {before repaired after} {
   set f [dict get $::zeco_figures $tag]
-  puts [format "eco:   %-8s setup %7.3f ns  hold %6.3f ns  slow slew %5d cap %3d fanout %3d  fast slew %3d cap %3d" \
-    $tag [dict get $f setup] [dict get $f hold] \
+  puts [format "eco:   %-8s setup %7.3f ns (TNS %8.3f)  hold %6.3f ns  slow slew %5d cap %3d fanout %3d  fast slew %3d cap %3d" \
+    $tag [dict get $f setup] [dict get $f tns] [dict get $f hold] \
     [dict get $f slow max_slew] [dict get $f slow max_capacitance] [dict get $f slow max_fanout] \
     [dict get $f fast max_slew] [dict get $f fast max_capacitance]]
+  if { [dict exists $f shift_hold] } {
+    puts [format "eco:   %-8s shift mode: setup %7.3f ns  hold %6.3f ns" $tag \
+      [dict get $f shift_setup] [dict get $f shift_hold]]
+  }
 }
 puts "eco:   detailed route violations $::zeco_drc, antenna nets [llength $::zeco_antenna_left],\
   open nets [llength $::zeco_opens]"
