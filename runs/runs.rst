@@ -169,8 +169,21 @@ macro area over the core area).
      - 0, router clean
      - r5's placement
      - 45.2%
+   * - r7
+     - build from synthesis, final database from d4c9809 with the repair
+       stage after routing, whole ``signoff run --record``: SIGNOFF FAIL on
+       routing, drc and lvs (shorts between signals and frozen trunks) and on
+       a stale slack row, open on electrical and antenna
+     - +0.050
+     - met
+     - 0
+     - +0.036 (ff)
+     - 0
+     - 118 router rule errors, 107 drc, 3 shorts
+     - 72,532 with taps and fill left out, 18,615 diodes
+     - 46.04%
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
 trunks", "Trunk probes t1 to t9", "r2: first routed block and whole sign-off
-run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", and "Project checks seen to fail".
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", and "Project checks seen to fail".
