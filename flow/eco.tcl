@@ -1183,15 +1183,6 @@ proc zeco_drc_count { } {
   return $count
 }
 zeco_thaw_clocks
-
-# Route once more with nothing frozen
-# The router had still ripped up parts of frozen trunk nets (one lost its
-# copy), so the routed wires put back met signals that it had run through the
-# gap: r7's first repair left three such shorts, found by sign-off's lvs and
-# not by the router. A last round sees the restored wires and mends them.
-zeco_step "detailed_route unfrozen" {
-  zeco_detailed_route
-}
 set ::zeco_drc [zeco_drc_count]
 zeco_say "detailed route leaves $::zeco_drc violations (5_4_eco_drc.rpt)"
 if { ![design_is_routed] } {
