@@ -123,9 +123,20 @@ The shorts are ``u_completion/ring_rd_addr[5]`` with
 trunk nets despite their FIXED start (it stripped one of its copy
 altogether) and routed signals through the gap, and its spacing to the
 frozen double-width wires was not held. The stage then put the trunks'
-routed wires back, which the router never checked. Commit 91715f0 adds a
-last detailed route with nothing frozen, so that the router sees the wires
-that are kept; run r8 takes r7's routed database through it.
+routed wires back, which the router never checked. A likely reason for the
+spacing errors is that the router reads a frozen wire at the layer's default
+width rather than at the trunk's double width, which was not verified.
+
+Commit 91715f0 added a last detailed route with nothing frozen, so that the
+router would see the wires that are kept, and the stage was run again on
+r7's routed database (10:00 to 10:55, 55 minutes, the same figures as
+above). That last route found no violation at its first iteration and
+changed nothing, while the router's own ``check_drc`` on the result marks 9
+shorts among 136 markers, against no short among 123 markers on the routed
+database before the stage (most markers in both are li1 spacing marks that
+sign-off does not report). So the router cannot mend in a later pass what it
+does not see as a violation, and the change was taken out again (5c1cd5b).
+The sign-off of that second result was not run.
 
 Project checks
 --------------
@@ -161,7 +172,10 @@ Not done
 --------
 
 - The routed layout breaks drc, lvs and routing, so r7 is not a candidate
-  for release.
+  for release. Ways still open: route the repaired nets with the trunks
+  left as ordinary wires and check the trunks' pins and wires after, or
+  destroy and route again every signal net that the router's
+  ``check_drc`` pairs with a trunk net.
 - Neither trunk-first route was run to the end.
 - 47 slew pins remain, because the changed nets come back from routing
   slower than the repair's estimate, and there is no second round yet.
