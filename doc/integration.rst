@@ -439,16 +439,19 @@ grade files, since that is how the block itself is signed off.
 What is open
 ------------
 
-The block is not signed off. These items stand open on run r6 and are listed
-with their figures in ``signoff/pending`` or in the README:
+The block is not signed off. These items stand open and are listed with
+their figures in ``signoff/pending`` or in the README:
 
-- Setup at ss in ``func`` misses by 0.304 ns on 60 endpoints, updates of
-  ``u_completion/committed`` and enables of clock gate copies in ``u_alloc``
-  (TNS -9.31 ns).
-- 3,245 pins are over the 0.75 ns transition at ss.
+- Run r7 added the repair stage after detailed routing. It meets setup at ss
+  in ``func`` (+0.050 ns, where r6 missed by 0.304 ns) and leaves 47 pins
+  over the 0.75 ns transition at ss, but its layout has 3 shorts and 107
+  drc errors between signal and trunk nets, so r6 stays the newest clean
+  layout and the figures in this note are r6's. The r7 figures for power
+  (182.4 mW), drop (1.11%), port skew (0.480 ns), insertion (4.424 ns) and
+  skew (1.013 ns) lie within 1% or 0.02 ns of them.
 - One net in ``u_parity`` breaks the antenna rule.
-- ``core_clk`` insertion is 4.413 ns and skew 0.996 ns, against 4.0 ns and
-  0.6 ns (project check). Register clock pins meet 150 ps at tt.
+- ``core_clk`` insertion and skew miss 4.0 ns and 0.6 ns (project check).
+  Register clock pins meet 150 ps at tt.
 - The worst port slack table and the scan chain table are still those of
   run r4.
 
