@@ -54,10 +54,12 @@ ci: function place-ci
 	@echo "ci: all steps passed"
 
 # Build the block to GDS, run the sign-off and then the project's own checks
+# SIGNOFF_FLAGS passes more options to the sign-off run, for example --record
+# for a release build (make signoff SIGNOFF_FLAGS=--record).
 # Every check runs even when an earlier one fails, and the target fails if any did.
 signoff: layout views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	scripts/own_checks.sh $(ORFS_RESULTS)/6_final.odb --spef-dir build/signoff/full/parasitics || status=1; \
 	tests/run_scan_shift.sh $(ORFS_RESULTS)/6_final.v $(ORFS_WORK)/reports/sky130hd/zae/base/scan_chains.txt || status=1; \
 	tests/run_xprop.sh || status=1; \

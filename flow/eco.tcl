@@ -1,15 +1,24 @@
 # ECO stage on the routed database
 
-# Reads 5_route.odb, repairs slew, capacitance and setup against parasitics
-# extracted from the routed wires (sign-off's rule decks, in a child openroad),
-# places only the new and resized cells, routes only the nets whose pins
-# changed, and writes 5_4_eco.odb and 5_4_eco.sdc (a copy of 5_route.sdc).
-# Clock nets and the buffers between them are held with dont_touch, and the
-# clocked cells' masters with dont_use, so that no clock pin changes; the
-# trunk nets' wires are frozen for detailed routing. It stops with an error
-# if the repair changed a clock net's pins, and warns of nets left open.
+# Reads the routed database (5_route.odb, or 5_4_eco.odb in the second
+# round), repairs slew, capacitance and setup against parasitics extracted
+# from the routed wires (sign-off's rule decks, in a child openroad), places
+# only the new and resized cells, routes only the nets whose pins changed, and
+# writes the stage's database and a copy of the input's SDC (5_4_eco.odb and
+# .sdc, or 5_5_eco). Clock nets and the buffers between them are held with
+# dont_touch, and the clocked cells' masters with dont_use, so that no clock
+# pin changes; the trunk nets are fenced off from detailed routing (their
+# wires become obstructions). It stops with an error if the repair changed a
+# clock net's pins, and warns of nets left open and of shorts that the
+# router's checker finds after the trunks are back.
 #
 # Optional settings (environment):
+#   ZAE_ECO_INPUT         stem of the input database (5_route)
+#   ZAE_ECO_STEM          stem of the stage's outputs, reports and logs (5_4_eco)
+#   ZAE_ECO_TRUNKS        "fence" (default) or "free", which leaves the trunks to the router
+#   ZAE_ECO_FENCED_ITER   iterations of the first detailed route, with every trunk fenced (20)
+#   ZAE_ECO_LIFT_NETS     nets to route again with long met1 guides lifted to met3,
+#                         besides those in the input's antenna log
 #   ZAE_ECO_SLEW_MARGIN   percent below the slew limit that repair_design aims at (10)
 #   ZAE_ECO_CAP_MARGIN    percent below the capacitance limit (10)
 #   ZAE_ECO_SETUP_MARGIN  setup margin of repair_timing, in ns (0.05)
@@ -18,7 +27,7 @@
 #   ZAE_ECO_TIMING_ROUNDS most rounds of setup repair (2)
 #   ZAE_ECO_STOP          "report" ends after the first report, "repaired" after
 #                         the repair report, both without writing
-#   ZAE_ECO_CHECKPOINT    1 also writes 5_4_eco_drt.odb after the first detailed route
+#   ZAE_ECO_CHECKPOINT    1 also writes <stem>_drt.odb after the first detailed route
 #   ZAE_ECO_REROUTE_NETS  kept nets to route again, as the stage names them after DRT-1231
 #   MAX_REPAIR_ANTENNAS_ITER_DRT  antenna rounds after detailed routing (5, as the flow)
 
@@ -43,6 +52,12 @@ set ::zeco_stop [zeco_env ZAE_ECO_STOP ""]
 set ::zeco_start [clock seconds]
 set ::zeco_times {}
 set ::zeco_figures {}
+
+# Input and output of the stage: the flow runs it twice, on 5_route (writing
+# 5_4_eco) and on 5_4_eco (writing 5_5_eco), so that the second round repairs
+# against parasitics extracted from the first round's routed wires
+set ::zeco_in [zeco_env ZAE_ECO_INPUT 5_route]
+set ::zeco_stem [zeco_env ZAE_ECO_STEM 5_4_eco]
 
 # Print a progress line with the time since the stage began
 proc zeco_say { text } {
@@ -115,9 +130,9 @@ if { [info exists ::env(ZAE_ECO_EXTRACT_DB)] } {
 
 proc zeco_extract { tag db } {
   set ::env(ZAE_ECO_EXTRACT_DB) $db
-  set ::env(ZAE_ECO_EXTRACT_PREFIX) $::env(RESULTS_DIR)/5_4_eco_$tag
+  set ::env(ZAE_ECO_EXTRACT_PREFIX) $::env(RESULTS_DIR)/${::zeco_stem}_$tag
   set exe [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable] }]
-  set log $::env(LOG_DIR)/5_4_eco_extract_$tag.log
+  set log $::env(LOG_DIR)/${::zeco_stem}_extract_$tag.log
   set code [catch { exec $exe -exit -no_init -no_splash -threads [zeco_env NUM_CORES 4] \
     $::zeco_script >& $log } message]
   unset ::env(ZAE_ECO_EXTRACT_DB) ::env(ZAE_ECO_EXTRACT_PREFIX)
@@ -126,7 +141,7 @@ proc zeco_extract { tag db } {
   }
   set renamed [zeco_rename_clashes $::zeco_block]
   foreach corner $::zeco_corners {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_${tag}_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/${::zeco_stem}_${tag}_$corner.spef
   }
   foreach {net name} $renamed {
     $net rename $name
@@ -164,9 +179,9 @@ if { [info exists ::env(ZAE_ECO_SHIFT_DB)] } {
 
 proc zeco_shift_check { tag db } {
   set ::env(ZAE_ECO_SHIFT_DB) $db
-  set ::env(ZAE_ECO_SHIFT_SPEF) $::env(RESULTS_DIR)/5_4_eco_$tag
+  set ::env(ZAE_ECO_SHIFT_SPEF) $::env(RESULTS_DIR)/${::zeco_stem}_$tag
   set exe [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable] }]
-  set log $::env(LOG_DIR)/5_4_eco_shift_$tag.log
+  set log $::env(LOG_DIR)/${::zeco_stem}_shift_$tag.log
   set code [catch { exec $exe -exit -no_init -no_splash -threads [zeco_env NUM_CORES 4] \
     $::zeco_script >& $log } message]
   unset ::env(ZAE_ECO_SHIFT_DB) ::env(ZAE_ECO_SHIFT_SPEF)
@@ -191,7 +206,7 @@ proc zeco_shift_check { tag db } {
 zeco_step load {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  log_cmd read_db $::env(RESULTS_DIR)/5_route.odb
+  log_cmd read_db $::env(RESULTS_DIR)/${::zeco_in}.odb
   if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
     source $::env(PLATFORM_DIR)/derate.tcl
   }
@@ -202,7 +217,7 @@ set ::zeco_tech [ord::get_db_tech]
 set ::zeco_corners $::env(CORNERS)
 
 zeco_step "extract before" {
-  zeco_extract before $::env(RESULTS_DIR)/5_route.odb
+  zeco_extract before $::env(RESULTS_DIR)/${::zeco_in}.odb
 }
 
 # Read the constraints as the tree stage does, but as sign-off reads them in
@@ -221,7 +236,7 @@ zeco_step sdc {
 
 # Count the pins of one check that break their limit at one corner
 proc zeco_violators { kind corner tag } {
-  set file $::env(REPORTS_DIR)/5_4_eco_${tag}_${kind}_$corner.rpt
+  set file $::env(REPORTS_DIR)/${::zeco_stem}_${tag}_${kind}_$corner.rpt
   report_check_types -$kind -violators -scenes $corner -max_count 100000000 \
     -no_line_splits -digits 4 > $file
   set count 0
@@ -258,7 +273,7 @@ proc zeco_report { tag } {
   }
   puts $line
   puts "eco: $tag worst transitions at slow, from report_check_types -max_slew -violators:"
-  set stream [open $::env(REPORTS_DIR)/5_4_eco_${tag}_max_slew_slow.rpt]
+  set stream [open $::env(REPORTS_DIR)/${::zeco_stem}_${tag}_max_slew_slow.rpt]
   set shown 0
   while { [gets $stream text] >= 0 && $shown < 8 } {
     if { [string match "*VIOLATED*" $text] } {
@@ -273,7 +288,7 @@ proc zeco_report { tag } {
 
 zeco_step "report before" {
   zeco_report before
-  zeco_shift_check before $::env(RESULTS_DIR)/5_route.odb
+  zeco_shift_check before $::env(RESULTS_DIR)/${::zeco_in}.odb
 }
 
 if { $::zeco_stop eq "report" } {
@@ -531,7 +546,7 @@ proc zeco_resync { tag } {
   foreach {net name} $renamed {
     dict set original [$net getName] $name
   }
-  set prefix $::env(RESULTS_DIR)/5_4_eco_$tag
+  set prefix $::env(RESULTS_DIR)/${::zeco_stem}_$tag
   set stream [open ${prefix}_kept.txt w]
   foreach net [$::zeco_block getNets] {
     if { [$net getSigType] in {POWER GROUND} } {
@@ -548,7 +563,7 @@ proc zeco_resync { tag } {
   close $stream
   estimate_parasitics -placement -spef_file ${prefix}_estimate.spef
   foreach corner $::zeco_corners {
-    exec python3 -c $::zeco_spef_merge $::env(RESULTS_DIR)/5_4_eco_before_$corner.spef \
+    exec python3 -c $::zeco_spef_merge $::env(RESULTS_DIR)/${::zeco_stem}_before_$corner.spef \
       ${prefix}_estimate_$corner.spef ${prefix}_kept.txt ${prefix}_$corner.spef
     read_spef -corner $corner ${prefix}_$corner.spef
     file delete ${prefix}_estimate_$corner.spef ${prefix}_$corner.spef
@@ -586,7 +601,7 @@ proc zeco_pattern { name } {
 }
 proc zeco_violating_nets { tag } {
   set nets {}
-  set stream [open $::env(REPORTS_DIR)/5_4_eco_${tag}_max_slew_slow.rpt]
+  set stream [open $::env(REPORTS_DIR)/${::zeco_stem}_${tag}_max_slew_slow.rpt]
   while { [gets $stream line] >= 0 } {
     if { [string match "*VIOLATED*" $line] } {
       set net [zeco_db_net [lindex $line 0]]
@@ -881,6 +896,72 @@ proc zeco_access_risk_nets { skip } {
 }
 
 # Find what changed, and destroy the wires of nets whose pins changed or moved
+# Nets that the input's route left over the antenna rule
+# The route stage's antenna log (drt_antennas.log, or the first round's
+# antenna log for the second) names them. r6 and r7 kept u_parity/net27931:
+# the global route gave it one met1 guide 331 um long, from its driver to the
+# flop's D, the router ran 237 um of met1 on the flop's side of a hop, and the
+# diodes beside the flop joined only above met1, so no number of diodes
+# mended it. Such a net is routed again with its long met1 guides lifted to
+# met3: met1 and met2 stay only at the guide's end cells and at cells that hold
+# one of its pins, so the gate's met1 is short and its diodes join below the
+# long wire. ZAE_ECO_LIFT_NETS names more nets to lift.
+set ::zeco_antenna_before {}
+set file [expr { $::zeco_in eq "5_route" ? "$::env(REPORTS_DIR)/drt_antennas.log" \
+  : "$::env(REPORTS_DIR)/${::zeco_in}_antennas.log" }]
+if { [file exists $file] } {
+  set stream [open $file]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^Net: (\S+)} $line -> name] } {
+      dict set ::zeco_antenna_before $name 1
+    }
+  }
+  close $stream
+}
+foreach name [zeco_env ZAE_ECO_LIFT_NETS ""] {
+  dict set ::zeco_antenna_before $name 1
+}
+zeco_say "[dict size $::zeco_antenna_before] nets to lift: [join [dict keys $::zeco_antenna_before] { }]"
+
+# Violations that the input's routes left
+# The detailed route's report of the input (empty after the flow's route) and,
+# in the second round, the first round's check_drc report, of which only the
+# marks that pair two nets on met1 and up count (its single-net li1 marks are
+# the checker's own, see below). The signal nets that they name are routed
+# again, and the trunk nets that they name or touch stay with the router in
+# this round (see the fence below), since a pin that the router can reach
+# only under a fenced trunk wire leaves a short that it cannot mend (r8's
+# first round: 4 met1 shorts from iteration 13 to the end).
+proc zeco_read_markers { file paired } {
+  set markers {}
+  if { ![file exists $file] } {
+    return $markers
+  }
+  set stream [open $file]
+  set type ""
+  set nets {}
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^violation type: (.*)$} $line -> type] } {
+      set nets {}
+    } elseif { [regexp {srcs: (.*)$} $line -> srcs] } {
+      set nets [lmap word [regexp -all -inline {net:\S+} $srcs] { string range $word 4 end }]
+    } elseif { [regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\) on Layer (\S+)} \
+                $line -> x1 y1 x2 y2 layer] } {
+      if { !$paired || ([llength [lsort -unique $nets]] >= 2 && $layer ne "li1") } {
+        set dbu [$::zeco_block getDbUnitsPerMicron]
+        lappend markers [list $type $layer [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }] \
+          [expr { round($x2 * $dbu) }] [expr { round($y2 * $dbu) }] [lsort -unique $nets]]
+      }
+    }
+  }
+  close $stream
+  return $markers
+}
+set ::zeco_input_markers [concat \
+  [zeco_read_markers $::env(REPORTS_DIR)/${::zeco_in}_drc.rpt 0] \
+  [zeco_read_markers $::env(REPORTS_DIR)/${::zeco_in}_check_drc.rpt 1]]
+zeco_say "[llength $::zeco_input_markers] violations left by the input's routes"
+
 zeco_step "destroy changed wires" {
   lassign [zeco_snapshot] cells_after pins_after
   set added 0
@@ -926,23 +1007,26 @@ zeco_step "destroy changed wires" {
 
   # Reroute the nets that the last detailed route left with violations too
   set drc_nets {}
-  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-  if { [file exists $drc_report] } {
-    set stream [open $drc_report]
-    while { [gets $stream line] >= 0 } {
-      foreach word [regexp -all -inline {net:\S+} $line] {
-        set name [string range $word 4 end]
-        if { [$::zeco_block findNet $name] != "NULL" && ![dict exists $dirty $name] } {
-          dict set drc_nets $name 1
-        }
+  foreach marker $::zeco_input_markers {
+    foreach name [lindex $marker 6] {
+      if { [$::zeco_block findNet $name] != "NULL" && ![dict exists $dirty $name]
+           && ![dict exists $::zeco_clock_names $name] } {
+        dict set drc_nets $name 1
       }
     }
-    close $stream
   }
+  set drc_report "${::zeco_in}_drc.rpt and ${::zeco_in}_check_drc.rpt"
 
   # Route again the kept nets that the router could not take up, and any named
   set risky [zeco_access_risk_nets [dict merge $dirty $drc_nets]]
   foreach name [zeco_env ZAE_ECO_REROUTE_NETS ""] {
+    if { [$::zeco_block findNet $name] != "NULL" } {
+      dict set risky $name 1
+    }
+  }
+
+  # and the nets to lift (below)
+  foreach name [dict keys $::zeco_antenna_before] {
     if { [$::zeco_block findNet $name] != "NULL" } {
       dict set risky $name 1
     }
@@ -972,87 +1056,226 @@ zeco_step "destroy changed wires" {
 
 zeco_step "global_route -end_incremental" {
   global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_eco_incremental.rpt
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_${::zeco_stem}_incremental.rpt
 }
 
-# Freeze the clock trunks for detailed routing
-# Left as they were, the router ripped up parts of nine trunk nets in a trial
-# (389 clock nets got other wires) and lost the far ends of their wide met5
-# segments: ztrunk_core_fw_2 ended open, its branch arrived 127 ps early, and
-# hold failed by 35 ps. The router neither rips up nor rewrites a net whose
-# wire starts with a FIXED path. So each trunk net (ztrunk_*, or any clock net
-# with a non-default rule) gets, for the detailed routes only, a wire that is
-# one FIXED zero-length segment at one of its own points followed by a copy of
-# its wire; the original wire is kept aside (detached) and put back after.
-# Turning the nets special instead stopped the router at its end (DRT-0300,
-# preferred access point not found), and its writer destroys a special net's
-# ordinary wire. Leaf nets stay free: with them frozen too, wires next to the
-# new cells' pins left 20 to 30 shorts and the route ran past 90 minutes; the
-# leaf nets that it reroutes stayed connected, and the opens check after
-# extraction watches them.
-proc zeco_freeze_clocks { } {
-  set ::zeco_frozen {}
+proc zeco_lift_guides { net } {
+  set tech [ord::get_db_tech]
+  set met1 [$tech findLayer met1]
+  set met2 [$tech findLayer met2]
+  set met3 [$tech findLayer met3]
+  set cells {}
+  foreach guide [$net getGuides] {
+    if { [$guide isConnectedToTerm] } {
+      set box [$guide getBox]
+      lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set lifted 0
+  foreach guide [$net getGuides] {
+    if { [$guide getLayer] ne $met1 } {
+      continue
+    }
+    set box [$guide getBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    set cell [expr { min($x2 - $x1, $y2 - $y1) }]
+    if { max($x2 - $x1, $y2 - $y1) < 4 * $cell } {
+      continue
+    }
+    # the end cells and the cells that hold a pin keep met1 and met2
+    set stubs [list [list $x1 $y1 [expr { $x1 + $cell }] [expr { $y1 + $cell }]] \
+      [list [expr { $x2 - $cell }] [expr { $y2 - $cell }] $x2 $y2]]
+    foreach c $cells {
+      lassign $c cx1 cy1 cx2 cy2
+      if { $cx1 >= $x1 && $cx2 <= $x2 && $cy1 >= $y1 && $cy2 <= $y2 } {
+        lappend stubs $c
+      }
+    }
+    odb::dbGuide_destroy $guide
+    foreach stub [lsort -unique $stubs] {
+      set rect [odb::Rect]
+      $rect init {*}$stub
+      odb::dbGuide_create $net $met1 $met2 $rect 0
+      odb::dbGuide_create $net $met2 $met3 $rect 0
+    }
+    set rect [odb::Rect]
+    $rect init $x1 $y1 $x2 $y2
+    odb::dbGuide_create $net $met3 $met3 $rect 0
+    incr lifted
+  }
+  return $lifted
+}
+dict for {name flag} $::zeco_antenna_before {
+  set net [$::zeco_block findNet $name]
+  if { $net != "NULL" } {
+    zeco_say "$name: [zeco_lift_guides $net] met1 guides lifted to met3"
+  }
+}
+
+
+# Fence the clock trunks for detailed routing
+# The router rips up and rewrites any net in a violation's region, a FIXED
+# wire included: r7's repair stage froze each trunk behind a FIXED segment,
+# the router still took parts of them (ztrunk_core_d4s_3_net lost its frozen
+# copy), and the original wires put back after routing left 3 shorts and
+# 107 spacing errors against signal wires, which its own check could not see.
+# So each trunk net (ztrunk_*, or any clock net with a non-default rule) leaves
+# the router's view for the detailed routes: its wire is kept aside
+# (detached), its pins are disconnected, and every shape of its wire becomes a
+# routing obstruction on its layer at its drawn width (the rule's double
+# width on met4 and met5), so that signal wires keep their spacing to it and
+# cannot take it up. Pins, wire and shapes are put back after the last route.
+proc zeco_wire_boxes { net } {
+  set boxes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  $itr begin [$net getWire]
+  while { [$itr getNextPath $path] } {
+    while { [$itr getNextShape $pshape] } {
+      set shape [$pshape cget -shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        set point [$pshape cget -point]
+        set x [$point getX]
+        set y [$point getY]
+        foreach box [$via getBoxes] {
+          if { [$box getTechLayer] != "NULL" } {
+            lappend boxes [$box getTechLayer] [expr { $x + [$box xMin] }] [expr { $y + [$box yMin] }] \
+              [expr { $x + [$box xMax] }] [expr { $y + [$box yMax] }]
+          }
+        }
+      } else {
+        lappend boxes [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+  }
+  return $boxes
+}
+proc zeco_touches_markers { net boxes markers } {
+  set margin 500
+  foreach marker $markers {
+    lassign $marker type layer mx1 my1 mx2 my2 nets
+    if { [$net getName] in $nets } {
+      return 1
+    }
+    foreach {blayer x1 y1 x2 y2} $boxes {
+      if { [$blayer getName] eq $layer && $x1 <= $mx2 + $margin && $x2 >= $mx1 - $margin
+           && $y1 <= $my2 + $margin && $y2 >= $my1 - $margin } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc zeco_fence_trunks { } {
+  set ::zeco_fenced {}
+  set ::zeco_unfenced {}
+  set count 0
+  set layers {}
   foreach net $::zeco_clock_nets {
     set wire [$net getWire]
     if { $wire == "NULL" || !([string match ztrunk_* [$net getName]] || [$net getNonDefaultRule] != "NULL") } {
       continue
     }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set layer NULL
-    set point {}
-    while { 1 } {
-      set op [$decoder next]
-      if { $op == 12 } {
-        break
-      } elseif { $op == 0 && $layer == "NULL" } {
-        set layer [$decoder getLayer]
-      } elseif { $op == 4 && $layer != "NULL" } {
-        set point [$decoder getPoint]
-        break
-      } elseif { $op == 5 && $layer != "NULL" } {
-        set point [lrange [$decoder getPoint_ext] 0 1]
-        break
-      }
-    }
-    if { $layer == "NULL" || [llength $point] != 2 } {
+    # a net on a port stays with the router: the router's reader fails on a
+    # port without a net (signal 11 in processBTermsAboveTopLayer), and on a
+    # port net without its other pins (DRT-0222, pin not visited by a guide)
+    if { [llength [$net getBTerms]] } {
+      lappend ::zeco_unfenced [$net getName]
       continue
     }
-    $wire detach
-    set fixed [odb::dbWire_create $net]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $fixed
-    $encoder newPath $layer FIXED
-    $encoder addPoint {*}$point
-    $encoder addPoint {*}$point
-    $encoder end
-    odb::dbWire_append $fixed $wire
-    lappend ::zeco_frozen $net $wire
-  }
-  puts "eco: [expr { [llength $::zeco_frozen] / 2 }] clock trunk nets frozen with FIXED wires"
-}
-proc zeco_thaw_clocks { } {
-  set bare {}
-  foreach {net wire} $::zeco_frozen {
-    if { [$net getWire] == "NULL" } {
-      lappend bare [$net getName]
-    } else {
-      odb::dbWire_destroy [$net getWire]
+    set boxes [zeco_wire_boxes $net]
+    if { [zeco_touches_markers $net $boxes $::zeco_input_markers] } {
+      lappend ::zeco_unfenced [$net getName]
+      continue
     }
-    $wire attach $net
+    set iterms [$net getITerms]
+    # the stage holds clock nets and buffers with dont_touch, which forbids
+    # disconnecting them (ODB-0370): lift it meanwhile and put it back after
+    set held {}
+    foreach object [concat [list $net] [lmap iterm $iterms { $iterm getInst }]] {
+      if { [$object isDoNotTouch] } {
+        lappend held $object
+        $object setDoNotTouch 0
+      }
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    $wire detach
+    set obstructions {}
+    foreach {layer x1 y1 x2 y2} $boxes {
+      # li1 carries no signal wire here (signals route on met1 and up), and
+      # its boxes are the mcon enclosures on the buffers' own pins
+      if { [$layer getType] ni {ROUTING CUT} || [$layer getName] eq "li1" } {
+        continue
+      }
+      lappend obstructions [odb::dbObstruction_create $::zeco_block $layer $x1 $y1 $x2 $y2]
+      dict incr layers [$layer getName]
+      incr count
+    }
+    dict set ::zeco_fenced [$net getName] [list $net $wire $iterms $held $obstructions $boxes]
   }
-  set ::zeco_frozen {}
-  # Name the nets that routing left without their frozen copy: on r6, after
-  # three antenna rounds, the session ended here with signal 11 in
-  # dbWire::destroy, and destroying a missing wire is the likely cause
+  puts "eco: [dict size $::zeco_fenced] clock trunk nets fenced by $count obstructions ($layers);\
+    left to the router: [join $::zeco_unfenced { }]"
+}
+# Give a fenced net back its pins and wire (its dont_touch flags come back
+# with the last one, since a buffer sits on two trunk nets)
+proc zeco_release_trunk { name } {
+  lassign [dict get $::zeco_fenced $name] net wire iterms held obstructions boxes
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set bare [expr { [$net getWire] != "NULL" }]
+  if { $bare } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $wire attach $net
+  dict set ::zeco_fenced $name [list $net NULL {} $held {} {}]
+  return $bare
+}
+# Release the fenced nets that the violations of a detailed route touch
+proc zeco_release_at_markers { file } {
+  set markers [zeco_read_markers $file 0]
+  set released {}
+  dict for {name entry} $::zeco_fenced {
+    lassign $entry net wire iterms held obstructions boxes
+    if { $wire != "NULL" && [zeco_touches_markers $net $boxes $markers] } {
+      zeco_release_trunk $name
+      lappend released $name
+    }
+  }
+  return $released
+}
+proc zeco_unfence_trunks { } {
+  set bare {}
+  dict for {name entry} $::zeco_fenced {
+    if { [lindex $entry 1] != "NULL" && [zeco_release_trunk $name] } {
+      lappend bare $name
+    }
+  }
+  dict for {name entry} $::zeco_fenced {
+    foreach object [lindex $entry 3] {
+      $object setDoNotTouch 1
+    }
+  }
   if { [llength $bare] } {
-    puts "eco: [llength $bare] frozen trunk nets had lost their copy by the end of routing:\
-      [join [lrange $bare 0 9] { }]"
+    utl::warn FLW 969 "[llength $bare] fenced trunk nets got a wire from the router, which was\
+      replaced by the kept one: [join [lrange $bare 0 9] { }]"
   }
+  puts "eco: [dict size $::zeco_fenced] clock trunk nets given back their pins and wires"
+  set ::zeco_fenced {}
 }
 
 # Route as the flow's second detailed route pass does, antenna rounds
-# included: signals on met1 to met4, with the trunks frozen here in place of
+# included: signals on met1 to met4, with the trunks fenced here in place of
 # the flow's pre-route hook (which routes the trunks first and would hold
 # every other net back)
 set_routing_layers -signal met1-met4
@@ -1079,10 +1302,15 @@ if { $::zeco_met5_nets } {
   zeco_say "$::zeco_met5_nets signal nets keep guides on met5 from the routed database:\
     signals route on met1 to met5"
 }
-zeco_step "freeze clock nets" {
-  zeco_freeze_clocks
+if { [zeco_env ZAE_ECO_TRUNKS fence] eq "fence" } {
+  zeco_step "fence clock trunks" {
+    zeco_fence_trunks
+  }
+} else {
+  set ::zeco_fenced {}
+  zeco_say "clock trunks left to the router (ZAE_ECO_TRUNKS=[zeco_env ZAE_ECO_TRUNKS fence])"
 }
-set ::zeco_drt_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt] \
+set ::zeco_drt_args [concat [list -output_drc $::env(REPORTS_DIR)/${::zeco_stem}_drc.rpt] \
   [expr { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) \
   : {-droute_end_iter 64 -verbose 1} }]]
 
@@ -1108,11 +1336,32 @@ proc zeco_detailed_route { } {
     return -options $options $message
   }
 }
+# The first route ends after ZAE_ECO_FENCED_ITER iterations (20): in r8's
+# first trial it was down to 4 violations at the 7th and held them to the
+# 64th (38 minutes), each a pin whose only access lay under a fenced trunk.
+set ::zeco_drt_all $::zeco_drt_args
+set at [lsearch -exact $::zeco_drt_args -droute_end_iter]
+if { $at >= 0 } {
+  set ::zeco_drt_args [lreplace $::zeco_drt_args $at [expr { $at + 1 }]]
+}
+lappend ::zeco_drt_args -droute_end_iter [zeco_env ZAE_ECO_FENCED_ITER 20]
 zeco_step detailed_route {
   zeco_detailed_route
 }
+set ::zeco_drt_args $::zeco_drt_all
+
+# Give the trunks that the route's violations touch back to the router, which
+# can then move them, and route again
+set ::zeco_released [zeco_release_at_markers $::env(REPORTS_DIR)/${::zeco_stem}_drc.rpt]
+if { [llength $::zeco_released] } {
+  zeco_say "[llength $::zeco_released] trunk nets at the route's violations go back to the router:\
+    [join $::zeco_released { }]"
+  zeco_step "detailed_route released" {
+    zeco_detailed_route
+  }
+}
 if { [zeco_env ZAE_ECO_CHECKPOINT 0] } {
-  write_db $::env(RESULTS_DIR)/5_4_eco_drt.odb
+  write_db $::env(RESULTS_DIR)/${::zeco_stem}_drt.odb
 }
 
 # Antenna rounds as the flow's route stage has them. Each round is another
@@ -1121,7 +1370,7 @@ if { [zeco_env ZAE_ECO_CHECKPOINT 0] } {
 # number of diodes mended). No ratio margin: with 30% the repair wanted a
 # diode on a leaf clock net and stopped on its dont_touch (ODB-0373).
 proc zeco_antenna_nets { round } {
-  set file $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log
+  set file $::env(REPORTS_DIR)/${::zeco_stem}_antennas_$round.log
   check_antennas -report_file $file
   set nets {}
   if { [file exists $file] } {
@@ -1135,6 +1384,10 @@ proc zeco_antenna_nets { round } {
   }
   return [lsort -unique $nets]
 }
+# Nets that the input's own route left over the rule call for no round of
+# diodes: r6's u_parity/net27931 (met1 side area 1440 for 400) took two rounds
+# of 7 minutes each in r7 and kept its ratio. Those nets are lifted instead
+# (see the guides above).
 set ::zeco_antenna_rounds [zeco_env MAX_REPAIR_ANTENNAS_ITER_DRT 5]
 set round 0
 set ::zeco_antenna_left {}
@@ -1144,6 +1397,13 @@ while { 1 } {
   zeco_say "[llength $::zeco_antenna_left] nets break the antenna rule\
     [expr { [llength $::zeco_antenna_left] ? "([join [lrange $::zeco_antenna_left 0 9] { }])" : "" }]"
   if { ![llength $::zeco_antenna_left] || $round >= $::zeco_antenna_rounds } {
+    break
+  }
+  set new [lmap name $::zeco_antenna_left {
+    expr { [dict exists $::zeco_antenna_before $name] ? [continue] : $name }
+  }]
+  if { ![llength $new] } {
+    zeco_say "only nets that the input's route left over the rule remain: no more rounds"
     break
   }
   if { $::zeco_antenna_left eq $previous } {
@@ -1163,12 +1423,12 @@ while { 1 } {
     zeco_detailed_route
   }
 }
-if { [file exists $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log] } {
-  file copy -force $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if { [file exists $::env(REPORTS_DIR)/${::zeco_stem}_antennas_$round.log] } {
+  file copy -force $::env(REPORTS_DIR)/${::zeco_stem}_antennas_$round.log $::env(REPORTS_DIR)/${::zeco_stem}_antennas.log
 }
 
 proc zeco_drc_count { } {
-  set file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set file $::env(REPORTS_DIR)/${::zeco_stem}_drc.rpt
   if { ![file exists $file] } {
     return 0
   }
@@ -1182,9 +1442,39 @@ proc zeco_drc_count { } {
   close $stream
   return $count
 }
-zeco_thaw_clocks
+zeco_unfence_trunks
+
+# Check the whole routed design again with the trunks back in place
+# The detailed route saw the trunks only as obstructions, so its own count
+# says nothing about the trunk wires themselves. The router's checker reads
+# li1 spacing at cell pins that sign-off passes (r7's routed database: 104
+# Metal Spacing and 19 NS Metal marks, no short), so the stage counts marks by
+# type and names each short; sign-off's drc and lvs stay the judges.
+zeco_step "check_drc" {
+  drt::check_drc -output_file $::env(REPORTS_DIR)/${::zeco_stem}_check_drc.rpt
+}
+set ::zeco_check_marks {}
+set ::zeco_check_shorts {}
+set stream [open $::env(REPORTS_DIR)/${::zeco_stem}_check_drc.rpt]
+set type ""
+while { [gets $stream line] >= 0 } {
+  if { [regexp {^violation type: (.*)$} $line -> type] } {
+    continue
+  }
+  if { [regexp {bbox = .* on Layer (\S+)} $line -> layer] } {
+    dict incr ::zeco_check_marks "$type $layer"
+  } elseif { $type eq "Short" && [regexp {srcs: (.*)$} $line -> srcs] } {
+    lappend ::zeco_check_shorts [string trim $srcs]
+  }
+}
+close $stream
+zeco_say "check_drc marks: $::zeco_check_marks"
+if { [llength $::zeco_check_shorts] } {
+  utl::warn FLW 971 "check_drc finds [llength $::zeco_check_shorts] shorts:\
+    [join [lrange [lsort -unique $::zeco_check_shorts] 0 9] {; }]"
+}
 set ::zeco_drc [zeco_drc_count]
-zeco_say "detailed route leaves $::zeco_drc violations (5_4_eco_drc.rpt)"
+zeco_say "detailed route leaves $::zeco_drc violations (${::zeco_stem}_drc.rpt)"
 if { ![design_is_routed] } {
   utl::error FLW 962 "The ECO leaves unrouted nets."
 }
@@ -1219,17 +1509,17 @@ zeco_say "[llength $rerouted] of [dict size $::zeco_clock_wires] clock nets have
   [expr { [llength $rerouted] ? "([join [lrange $rerouted 0 9] { }])" : "" }]"
 
 zeco_step write {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  orfs_write_db $::env(RESULTS_DIR)/${::zeco_stem}.odb
+  file copy -force $::env(RESULTS_DIR)/${::zeco_in}.sdc $::env(RESULTS_DIR)/${::zeco_stem}.sdc
 }
 
 # Measure again from the new wires
 zeco_step "extract after" {
-  zeco_extract after $::env(RESULTS_DIR)/5_4_eco.odb
+  zeco_extract after $::env(RESULTS_DIR)/${::zeco_stem}.odb
 }
 zeco_step "report after" {
   zeco_report after
-  zeco_shift_check after $::env(RESULTS_DIR)/5_4_eco.odb
+  zeco_shift_check after $::env(RESULTS_DIR)/${::zeco_stem}.odb
 }
 
 # Look for nets whose extracted network leaves a pin unreached from its driver
@@ -1276,7 +1566,7 @@ for net in nets:
 }
 zeco_step "opens check" {
   set ::zeco_opens [split [string trim [exec python3 -c $::zeco_open_check \
-    $::env(RESULTS_DIR)/5_4_eco_after_slow.spef]] \n]
+    $::env(RESULTS_DIR)/${::zeco_stem}_after_slow.spef]] \n]
   set ::zeco_opens [lmap line [lsearch -all -inline -not -exact $::zeco_opens {}] {
     regsub {_zeco } $line { }
   }]
@@ -1300,7 +1590,7 @@ foreach tag {before repaired after} {
   }
 }
 puts "eco:   detailed route violations $::zeco_drc, antenna nets [llength $::zeco_antenna_left],\
-  open nets [llength $::zeco_opens]"
+  open nets [llength $::zeco_opens], check_drc shorts [llength $::zeco_check_shorts]"
 puts "eco: step times"
 foreach {name took} $::zeco_times {
   puts [format "eco:   %-32s %6d s" $name $took]
