@@ -639,6 +639,37 @@ zeco_step "free constant drivers" {
 # the SRAM input nets that tree crosses the macro: in r6, 138 of 416 new cells
 # sat on a macro, and detailed placement then moved them by up to 224 um. So
 # every repair is placed at once and timed again from where its cells landed.
+# Every shape of a net's wire as layer and box, vias as their boxes
+proc zeco_wire_boxes { net } {
+  set boxes {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  $itr begin [$net getWire]
+  while { [$itr getNextPath $path] } {
+    while { [$itr getNextShape $pshape] } {
+      set shape [$pshape cget -shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        set point [$pshape cget -point]
+        set x [$point getX]
+        set y [$point getY]
+        foreach box [$via getBoxes] {
+          if { [$box getTechLayer] != "NULL" } {
+            lappend boxes [$box getTechLayer] [expr { $x + [$box xMin] }] [expr { $y + [$box yMin] }] \
+              [expr { $x + [$box xMax] }] [expr { $y + [$box yMax] }]
+          }
+        }
+      } else {
+        lappend boxes [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+  }
+  return $boxes
+}
 proc zeco_legalize { tag } {
   set locked {}
   foreach inst [$::zeco_block getInsts] {
@@ -663,7 +694,30 @@ proc zeco_legalize { tag } {
       lappend free $inst [$inst getLocation]
     }
   }
+  # Keep the new and resized cells from under the trunks' met1
+  # The detailed routes below see each trunk as fixed (see the fence), so a
+  # pin whose only access lies under a trunk's met1 wire cannot be reached: in
+  # r8's first trials, two repair buffers placed so (on u_mapper/net25143 and
+  # u_completion/ring_rd_addr[5], the nets of r7's shorts) left 4 met1 shorts
+  # that the router held from its 7th iteration to its 64th. Each met1 shape
+  # of a trunk becomes a placement blockage while the cells are legalized.
+  set blockages {}
+  set met1 [$::zeco_tech findLayer met1]
+  foreach net $::zeco_clock_nets {
+    if { [$net getWire] == "NULL" || !([string match ztrunk_* [$net getName]] || [$net getNonDefaultRule] != "NULL") } {
+      continue
+    }
+    foreach {layer x1 y1 x2 y2} [zeco_wire_boxes $net] {
+      if { $layer eq $met1 } {
+        lappend blockages [odb::dbBlockage_create $::zeco_block $x1 $y1 $x2 $y2]
+      }
+    }
+  }
   log_cmd detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  puts "eco: $tag: [llength $blockages] trunk met1 shapes kept the placed cells off"
   foreach {inst status} $locked {
     $inst setPlacementStatus $status
   }
@@ -1125,36 +1179,6 @@ dict for {name flag} $::zeco_antenna_before {
 # routing obstruction on its layer at its drawn width (the rule's double
 # width on met4 and met5), so that signal wires keep their spacing to it and
 # cannot take it up. Pins, wire and shapes are put back after the last route.
-proc zeco_wire_boxes { net } {
-  set boxes {}
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set pshape [odb::dbWirePathShape]
-  $itr begin [$net getWire]
-  while { [$itr getNextPath $path] } {
-    while { [$itr getNextShape $pshape] } {
-      set shape [$pshape cget -shape]
-      if { [$shape isVia] } {
-        set via [$shape getTechVia]
-        if { $via == "NULL" } {
-          set via [$shape getVia]
-        }
-        set point [$pshape cget -point]
-        set x [$point getX]
-        set y [$point getY]
-        foreach box [$via getBoxes] {
-          if { [$box getTechLayer] != "NULL" } {
-            lappend boxes [$box getTechLayer] [expr { $x + [$box xMin] }] [expr { $y + [$box yMin] }] \
-              [expr { $x + [$box xMax] }] [expr { $y + [$box yMax] }]
-          }
-        }
-      } else {
-        lappend boxes [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-      }
-    }
-  }
-  return $boxes
-}
 proc zeco_touches_markers { net boxes markers } {
   set margin 500
   foreach marker $markers {
