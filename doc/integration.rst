@@ -9,11 +9,11 @@ runs on two asynchronous clocks, ``core_clk`` at 80 MHz and ``ch_clk`` at
 power, clock, reset and test it, and read its hand-off views. The behaviour
 at the ports is specified in the interface specification.
 
-The block is not signed off yet (see What is open). The power, drop and
-clock figures below come from run r6 (commit c72c343), the newest routed
-database at the locked outline. Where a figure is still from run r4, at the
-earlier outline of 4540 x 1530 um, the text says so. They will be replaced by
-the figures of the release run.
+This note describes release 1.0, built from commit 8af2a9f (run r8's build;
+the README's record "Release 1.0"). Its sign-off run gives SIGNOFF PASS, but
+the plan's clock insertion, skew and trunk targets and its routing layer
+targets are missed (see What is open). The figures below come from that
+build unless the text names another run.
 
 Outline
 -------
@@ -164,11 +164,11 @@ and the chip, since their drops add.
      - Value
      - Basis
    * - Block power at ss
-     - 181.8 mW, about 114 mA per rail
-     - run r6 sign-off, with 5 mW per 512x32 and 3 mW per 256x32 SRAM
+     - 182.35 mW, about 114 mA per rail
+     - release sign-off, with 5 mW per 512x32 and 3 mW per 256x32 SRAM
    * - Drop inside the block
-     - 1.10% (17.7 mV) on VDD, 1.09% (17.4 mV) on VSS
-     - run r6 sign-off at 5000 um, every strap end held at the supply
+     - 1.11% (17.7 mV) on VDD, 1.09% (17.5 mV) on VSS
+     - release sign-off at 5000 um, every strap end held at the supply
    * - Share taken by the block
      - 1.2% (19.2 mV)
      - the expected drop with margin
@@ -213,7 +213,7 @@ therefore reach the block's clock pin earlier than the registers on your side
 of the interface by the block's mean insertion delay, and your timing must
 allow for the skew among the block's port registers.
 
-.. list-table:: Insertion delay and skew, run r6
+.. list-table:: Insertion delay and skew, release build
    :header-rows: 1
 
    * - Figure
@@ -221,28 +221,29 @@ allow for the skew among the block's port registers.
      - ``ch_clk``
      - Source
    * - Mean arrival at the port registers, ss
-     - 3.673 ns
+     - 3.674 ns
      - 1.448 ns
      - sign-off
    * - Mean arrival at the port registers, tt and ff
-     - 2.012 ns and 1.325 ns
-     - 0.795 ns and 0.535 ns
+     - 2.013 ns and 1.325 ns
+     - 0.794 ns and 0.535 ns
      - sign-off
    * - Latest arrival at a register or SRAM clock pin, ss
-     - 4.413 ns (target 4.0 ns)
+     - 4.415 ns (target 4.0 ns)
      - 1.754 ns
      - project clock check
    * - Skew over every register and SRAM clock pin, ss
-     - 0.996 ns (target 0.6 ns)
+     - 1.003 ns (target 0.6 ns)
      - 0.430 ns
      - project clock check
    * - Skew of the port registers about the mean, ss
-     - 0.474 ns (limit 0.5 ns)
-     - 0.209 ns
+     - 0.480 ns (limit 0.5 ns)
+     - 0.208 ns
      - sign-off
 
-The figures are those recorded in the run record "r6: feed nets cut at
-240 fF and two-row trunk guides" and its sign-off report. All of them rest on the SRAMs' typical-only views and
+The figures are those of the release run's sign-off report and project
+clock check (records "r8: trunks fenced in the repair stage, and a second
+repair round" and "Release 1.0"). All of them rest on the SRAMs' typical-only views and
 are estimates. Each Liberty view also carries the insertion of its corner as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on both clock pins, for
 your clock tree tool.
@@ -288,7 +289,7 @@ Scan chains
 Scan is full, with separate chains for each clock domain. Every chain port is
 on the west edge.
 
-.. list-table:: Chains of run r4
+.. list-table:: Chains of the release build (the same as every run since r4)
    :header-rows: 1
 
    * - Chains
@@ -365,8 +366,10 @@ the SRAMs' typical-only arcs, aged in the same way at ss (1.144). Hold is
 checked unaged.
 
 To time the block flat at a corner, read it as follows. With these views
-OpenSTA gave the block's sign-off slack on run r4 exactly at ss, and within
-2 ps at tt and ff, where sign-off picks its own reference pins.
+OpenSTA gave the block's sign-off setup and hold slack exactly at ss on the
+release build (+0.033 ns and +0.247 ns), and setup within 18 ps at tt and ff
+(3.252 against 3.235 ns, 4.312 against 4.294 ns), where sign-off picks its
+own reference pins; on run r4 it was within 2 ps there.
 
 .. code-block:: tcl
 
@@ -397,19 +400,22 @@ their transitions, so that your own driver delay is not counted twice. Note
 these limits of the models:
 
 - A clock to output arc gives the late time only. For hold at your side of
-  the outputs, the earliest time is lower (in the header: 4.161 ns for
-  ``core_clk`` and 2.102 ns for ``ch_clk`` at ss on run r4).
+  the outputs, the earliest time is lower (in the header: 4.122 ns for
+  ``core_clk`` and 2.075 ns for ``ch_clk`` at ss).
 - The arcs take no credit for the clock path shared inside the block, so
   output setup is slightly pessimistic.
-- At ff, the acknowledgment inputs of channel 3 miss hold by 4 ps when no
-  driver delay is added (they pass by 0.080 ns with the SDC's ``buf_2``
-  driver), so your driver and wire must add at least that much there.
+- At ff, the worst input misses hold by 16 ps when no driver delay is added
+  (in run r4 these were the acknowledgment inputs of channel 3, by 4 ps,
+  and they passed by 0.080 ns with the SDC's ``buf_2`` driver; for the
+  release build the pin was not looked up again), so your driver and wire
+  must add at least 16 ps there. Flat timing with the SDC's drivers holds
+  at +0.041 ns at ff.
 
 The read-back timed each model against the SDC's port budgets and compared it
 with flat timing of the routed block without input drivers. Each cell gives
 the model's slack first.
 
-.. list-table:: Worst port slack on run r4 (ns), model and flat
+.. list-table:: Worst port slack of the release build (ns), model and flat
    :header-rows: 1
 
    * - Corner
@@ -418,20 +424,20 @@ the model's slack first.
      - Output setup
      - Output hold
    * - ss
-     - 1.078 and 1.078
-     - 0.067 and 0.067
-     - 2.368 and 2.588
-     - 0.898 and 0.712
+     - 0.482 and 0.482
+     - 0.068 and 0.068
+     - 0.927 and 1.43
+     - 0.936 and 0.75
    * - tt
-     - 3.518 and 3.518
-     - 0.034 and 0.034
-     - 4.268 and 4.360
-     - 0.426 and 0.342
+     - 3.28 and 3.279
+     - 0.027 and 0.027
+     - 3.927 and 4.126
+     - 0.438 and 0.355
    * - ff
-     - 4.441 and 4.441
-     - -0.004 and -0.004
-     - 4.988 and 5.051
-     - 0.260 and 0.203
+     - 4.324 and 4.324
+     - -0.016 and -0.016
+     - 4.848 and 4.908
+     - 0.271 and 0.214
 
 For the chip's sign-off, time the block flat with the netlist, SPEF, SDC and
 grade files, since that is how the block itself is signed off.
@@ -439,21 +445,20 @@ grade files, since that is how the block itself is signed off.
 What is open
 ------------
 
-The block is not signed off. These items stand open and are listed with
-their figures in ``signoff/pending`` or in the README:
+The sign-off passes (SIGNOFF PASS in the release run), with nothing left in
+``signoff/pending``. These targets of the plan, checked by the project's own
+scripts, are missed; the README lists the attempts made on each:
 
-- Run r7 added the repair stage after detailed routing. It meets setup at ss
-  in ``func`` (+0.050 ns, where r6 missed by 0.304 ns) and leaves 47 pins
-  over the 0.75 ns transition at ss, but its layout has 3 shorts and 107
-  drc errors between signal and trunk nets, so r6 stays the newest clean
-  layout and the figures in this note are r6's. The r7 figures for power
-  (182.4 mW), drop (1.11%), port skew (0.480 ns), insertion (4.424 ns) and
-  skew (1.013 ns) lie within 1% or 0.02 ns of them.
-- One net in ``u_parity`` breaks the antenna rule.
-- ``core_clk`` insertion and skew miss 4.0 ns and 0.6 ns (project check).
-  Register clock pins meet 150 ps at tt.
-- The worst port slack table and the scan chain table are still those of
-  run r4.
+- ``core_clk`` insertion 4.415 ns and skew 1.003 ns at ss, against 4.0 ns
+  and 0.6 ns. Balance your tree against the port registers' mean arrival
+  above; the port skew itself meets sign-off's 0.5 ns.
+- 421 trunk pins over the 0.40 ns clock transition at ss (worst 0.621 ns),
+  the far drop inputs of the east spine; register clock pins meet 150 ps at
+  tt and 0.22 ns at ss.
+- Parts of the trunks run on met1 to met3 or at single width, and 314
+  signal nets have wire on met5. The abstract shows met5 as used inside the
+  block, so route no wire of yours over it.
+- The input hold at ff without a driver, above.
 
-The release run will replace every layout figure in this note. The capture
-cycle of scan (``scan_en`` at 0 with ``test_mode`` at 1) is not a timed mode.
+The capture cycle of scan (``scan_en`` at 0 with ``test_mode`` at 1) is not a
+timed mode.

@@ -182,8 +182,21 @@ macro area over the core area).
      - 118 router rule errors, 107 drc, 3 shorts
      - 72,532 with taps and fill left out, 18,615 diodes
      - 46.04%
+   * - r8
+     - r7's routed database, repair stage of 6b287f7 in two rounds with the
+       trunks fenced, ``make signoff`` with ``--record``: SIGNOFF FAIL only
+       on five pending rows with nothing left to fail; the run again with
+       the rows removed (8af2a9f) is the release run
+     - +0.033
+     - met
+     - 0
+     - +0.041 (ff)
+     - 0
+     - 0 router violations, 0 drc, lvs clean
+     - 72,563 with taps and fill left out, 18,627 diodes
+     - 46.04%
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
 trunks", "Trunk probes t1 to t9", "r2: first routed block and whole sign-off
-run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", and "Project checks seen to fail".
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0", and "Project checks seen to fail".
