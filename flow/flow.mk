@@ -7,7 +7,12 @@ ORFS_LOGS    := $(ORFS_WORK)/logs/sky130hd/zae/base
 ORFS_CONFIG  := $(CURDIR)/flow/config.mk
 ORFS_CI      := $(ORFS_WORK)/results/sky130hd/zae/ci
 PLACED_ODB   ?= $(ORFS_CI)/3_3_ci_legalized.odb
-ORFS_MAKE     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ORFS_CONFIG) \
+# The flow's own make runs one step at a time (-j1): several of its goals are
+# given on one line (do-5_2_route do-5_3_fillcell ...), and under 'make -j2'
+# the fill step started beside detailed routing and stopped on the missing
+# 5_2_route.odb (ORD-0007) after 57 minutes of routing. Each step is
+# multithreaded through NUM_CORES.
+ORFS_MAKE     = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ORFS_CONFIG) \
                 WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
 
 ORFS_RTL         = design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
