@@ -198,5 +198,5 @@ macro area over the core area).
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
-trunks", "Trunk probes t1 to t9", "r2: first routed block and whole sign-off
+trunks", "Trunk probes t1 to t10", "r2: first routed block and whole sign-off
 run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0", and "Project checks seen to fail".

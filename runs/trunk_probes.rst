@@ -1,5 +1,5 @@
-Trunk probes t1 to t9
-=====================
+Trunk probes t1 to t10
+======================
 
 What was run
 ------------
@@ -123,3 +123,67 @@ No probe repairs timing or routes in detail, and the probes do not see the
 double-width rule, so sign-off's extracted figures will differ. Skew under
 0.6 ns and trunk slews under 0.40 ns were not reached in any probe.
 t8 and t9 ran with two threads.
+
+Probe t10: paired drivers
+-------------------------
+
+The plan's trunk drives its met5 segments with paired ``clkbuf_16`` cells.
+``scripts/paired_driver_probe.tcl`` asks the installed OpenSTA (3.1.0, the
+timer that sign-off and the flow use) how it times such a pair: one net
+driven by one ``clkbuf_16`` and one driven by two in parallel, each with the
+same lumped load, at ss with a 0.2 ns input transition. Run on 2026-12-25
+(``sta -no_init -exit scripts/paired_driver_probe.tcl``)::
+
+    paired: lumped load 0.400 pF on each net, ss_100C_1v60, input transition 0.200 ns
+    paired: single driver u_single output arrival 0.691 ns slew 0.611 ns; sink r_single/CLK arrival 0.691 ns slew 0.611 ns
+    paired: pair   driver u_pair_a output arrival 0.470 ns slew 0.305 ns; sink r_pair/CLK arrival 0.470 ns slew 0.611 ns
+    paired: pair   driver u_pair_b output arrival 0.470 ns slew 0.305 ns; sink r_pair/CLK arrival 0.470 ns slew 0.611 ns
+
+The pair's delay is that of two drivers in parallel (0.22 ns less), but the
+sink's transition is the single driver's (0.611 ns), so the 0.40 ns trunk
+limit and the next level's delay see no gain from the pair. Asking for an
+arrival on the pair's pins before a full timing update crashed ``sta``
+(segmentation fault, exit 139); the probe therefore reports the checks first.
+A net with two drivers would also need an ``[[allow]]`` entry of kind
+``drivers`` in the sign-off configuration. Pairs were not taken: every trunk
+net keeps one driver.
+
+Probe t11: the routed tree, level by level
+------------------------------------------
+
+``scripts/level_probe.tcl`` reads a database whose tree is built and prints,
+at ss in ``func`` mode with the aged derate, the input arrival, output and
+load transitions and the net capacitance of each trunk level, and the
+earliest and latest register clock pins with the latest path. It ran on the
+routed database of the release commit (``5_route.odb`` of the build from an
+empty folder, whose detailed-route database has the same checksum,
+``df77f9f8``, as that of the release run) with the repair stage's extraction
+of it (``5_4_eco_before_slow.spef``: the rule deck and via resistances of
+sign-off's slow corner). Levels, with the tree stage's estimates from its
+log for comparison::
+
+    level  cells  input arrival (ns)  out slew (ns)  net load mean / max (fF)  tree stage's estimate (fF)
+    rw, re   1+1  0.114               0.355, 0.361   226, 230                  201, 209
+    mw, me   1+2  0.656, 0.682        0.439, 0.458   285, 297 to 299           223
+    fw, fe   4+8  1.362 to 1.412      0.488, 0.533   306 to 320, 327 to 346    223 to 238
+    spine     59  2.125 to 2.249      0.598          288 / 392 (seo_22)        63 to 227 (seo_22: 212)
+    drop     406  2.701 to 3.157      0.385          123 / 245                 at most about 240
+    leaf, gate    up to 3.888         0.224          up to 78                  60 (leaves), 30 (gates)
+
+On the late side of a path that the probe printed (launch at
+``u_dispatch/out_data[3][64]``, 4.065 ns at its clock pin), the hops take
+0.506 ns (``re_0``, 230 fF), 0.774 (``me_1``, 299 fF), 0.767 (``fe_7``,
+333 fF), 0.856 (``seo_29``, 334 fF), 0.639 (the drop) and 0.408 (the leaf).
+The latest register, ``u_stage3/pair_data[64]`` at 4.413 ns, hangs on
+``seo_31`` (375 fF) and ``d14n_50`` through a gate copy. At the loads that
+the tree stage planned (about 200 fF at 0.3 ns input transition) a
+``clkbuf_16`` takes about 0.49 ns at ss before the 1.092 derate, so each of
+the four long hops loses about 0.2 to 0.3 ns to wire that the plan did not
+count: the routed hops of about 1.2 mm carry 230 to 390 fF, about 0.2 to
+0.3 fF per um, where the tree stage takes 0.155 fF per um, the flow's
+figure for met4 and met5. This is the trunk layer miss (trunk pieces on met1 to met3, with
+their neighbours' coupling) seen in the clock's delay; with the hops at their
+planned load the insertion would come to about 3.5 ns (an estimate from
+these figures, not a run). The skew follows the
+same hops: the east outer spine nets (``seo``, 33 nets, the most loaded) feed
+the latest drops.
