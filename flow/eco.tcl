@@ -32,7 +32,7 @@
 #   MAX_REPAIR_ANTENNAS_ITER_DRT  antenna rounds after detailed routing (5, as the flow)
 
 set ::zeco_script [file normalize [info script]]
-if { ![info exists ::env(ZAE_ECO_EXTRACT_DB)] && ![info exists ::env(ZAE_ECO_SHIFT_DB)] } {
+if { ![info exists ::env(ZAE_ECO_EXTRACT_DB)] && ![info exists ::env(ZAE_ECO_SHIFT_DB)] && ![info exists ::env(ZAE_ECO_CHECK_DB)] } {
   utl::set_metrics_stage "eco__{}"
 }
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -199,6 +199,31 @@ proc zeco_shift_check { tag db } {
   dict set ::zeco_figures $tag shift_setup $setup
   dict set ::zeco_figures $tag shift_hold $hold
   puts "eco: $tag [string range $line 5 end] (from $log)"
+}
+
+# The child: check one database with the detailed router's checker
+# In the stage's own session the checker read the router's view, in which the
+# trunks were still fenced, and reported about 20,000 single-net shorts in both
+# rounds of r8 that a fresh session on the written database did not find.
+if { [info exists ::env(ZAE_ECO_CHECK_DB)] } {
+  read_db $::env(ZAE_ECO_CHECK_DB)
+  drt::check_drc -output_file $::env(ZAE_ECO_CHECK_REPORT)
+  puts "eco: checked $::env(ZAE_ECO_CHECK_DB) into $::env(ZAE_ECO_CHECK_REPORT)"
+  exit
+}
+
+proc zeco_check_drc { db report } {
+  set ::env(ZAE_ECO_CHECK_DB) $db
+  set ::env(ZAE_ECO_CHECK_REPORT) $report
+  set exe [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable] }]
+  set log $::env(LOG_DIR)/${::zeco_stem}_check_drc.log
+  file delete -force $report
+  set code [catch { exec $exe -exit -no_init -no_splash -threads [zeco_env NUM_CORES 4] \
+    $::zeco_script >& $log } message]
+  unset ::env(ZAE_ECO_CHECK_DB) ::env(ZAE_ECO_CHECK_REPORT)
+  if { $code || ![file exists $report] } {
+    utl::error FLW 972 "The router's checker failed, see $log: $message"
+  }
 }
 
 # Load the design as load_design does, but without an SDC, so that the flow's
@@ -1468,35 +1493,6 @@ proc zeco_drc_count { } {
 }
 zeco_unfence_trunks
 
-# Check the whole routed design again with the trunks back in place
-# The detailed route saw the trunks only as obstructions, so its own count
-# says nothing about the trunk wires themselves. The router's checker reads
-# li1 spacing at cell pins that sign-off passes (r7's routed database: 104
-# Metal Spacing and 19 NS Metal marks, no short), so the stage counts marks by
-# type and names each short; sign-off's drc and lvs stay the judges.
-zeco_step "check_drc" {
-  drt::check_drc -output_file $::env(REPORTS_DIR)/${::zeco_stem}_check_drc.rpt
-}
-set ::zeco_check_marks {}
-set ::zeco_check_shorts {}
-set stream [open $::env(REPORTS_DIR)/${::zeco_stem}_check_drc.rpt]
-set type ""
-while { [gets $stream line] >= 0 } {
-  if { [regexp {^violation type: (.*)$} $line -> type] } {
-    continue
-  }
-  if { [regexp {bbox = .* on Layer (\S+)} $line -> layer] } {
-    dict incr ::zeco_check_marks "$type $layer"
-  } elseif { $type eq "Short" && [regexp {srcs: (.*)$} $line -> srcs] } {
-    lappend ::zeco_check_shorts [string trim $srcs]
-  }
-}
-close $stream
-zeco_say "check_drc marks: $::zeco_check_marks"
-if { [llength $::zeco_check_shorts] } {
-  utl::warn FLW 971 "check_drc finds [llength $::zeco_check_shorts] shorts:\
-    [join [lrange [lsort -unique $::zeco_check_shorts] 0 9] {; }]"
-}
 set ::zeco_drc [zeco_drc_count]
 zeco_say "detailed route leaves $::zeco_drc violations (${::zeco_stem}_drc.rpt)"
 if { ![design_is_routed] } {
@@ -1535,6 +1531,38 @@ zeco_say "[llength $rerouted] of [dict size $::zeco_clock_wires] clock nets have
 zeco_step write {
   orfs_write_db $::env(RESULTS_DIR)/${::zeco_stem}.odb
   file copy -force $::env(RESULTS_DIR)/${::zeco_in}.sdc $::env(RESULTS_DIR)/${::zeco_stem}.sdc
+}
+
+# Check the whole routed design again with the trunks back in place
+# The detailed route saw the trunks only as obstructions, so its own count
+# says nothing about the trunk wires themselves. The checker runs in a child
+# session on the written database (see zeco_check_drc), after filler
+# placement. It reads li1 spacing at cell pins that sign-off passes (r7's
+# routed database: 104 Metal Spacing and 19 NS Metal marks, no short), so the
+# stage counts marks by type and names each short; sign-off's drc and lvs stay
+# the judges.
+zeco_step "check_drc" {
+  zeco_check_drc $::env(RESULTS_DIR)/${::zeco_stem}.odb $::env(REPORTS_DIR)/${::zeco_stem}_check_drc.rpt
+}
+set ::zeco_check_marks {}
+set ::zeco_check_shorts {}
+set stream [open $::env(REPORTS_DIR)/${::zeco_stem}_check_drc.rpt]
+set type ""
+while { [gets $stream line] >= 0 } {
+  if { [regexp {^violation type: (.*)$} $line -> type] } {
+    continue
+  }
+  if { [regexp {bbox = .* on Layer (\S+)} $line -> layer] } {
+    dict incr ::zeco_check_marks "$type $layer"
+  } elseif { $type eq "Short" && [regexp {srcs: (.*)$} $line -> srcs] } {
+    lappend ::zeco_check_shorts [string trim $srcs]
+  }
+}
+close $stream
+zeco_say "check_drc marks: $::zeco_check_marks"
+if { [llength $::zeco_check_shorts] } {
+  utl::warn FLW 971 "check_drc finds [llength $::zeco_check_shorts] shorts:\
+    [join [lrange [lsort -unique $::zeco_check_shorts] 0 9] {; }]"
 }
 
 # Measure again from the new wires
