@@ -404,12 +404,13 @@ these limits of the models:
   ``core_clk`` and 2.075 ns for ``ch_clk`` at ss).
 - The arcs take no credit for the clock path shared inside the block, so
   output setup is slightly pessimistic.
-- At ff, the worst input misses hold by 16 ps when no driver delay is added
-  (in run r4 these were the acknowledgment inputs of channel 3, by 4 ps,
-  and they passed by 0.080 ns with the SDC's ``buf_2`` driver; for the
-  release build the pin was not looked up again), so your driver and wire
-  must add at least 16 ps there. Flat timing with the SDC's drivers holds
-  at +0.041 ns at ff.
+- At ff, the worst input misses hold by 16 ps when no driver delay is added:
+  ``ch3_ack_tdata[22]``, an acknowledgment input of channel 3. The views'
+  read-back names the worst path of each port figure; it was run on the
+  views of run r9, the release run from an empty build folder. In run r4
+  the same inputs missed by 4 ps and passed by 0.080 ns with the SDC's
+  ``buf_2`` driver. Your driver and wire must add at least 16 ps there.
+  Flat timing with the SDC's drivers holds at +0.041 ns at ff.
 
 The read-back timed each model against the SDC's port budgets and compared it
 with flat timing of the routed block without input drivers. Each cell gives

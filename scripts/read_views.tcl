@@ -90,12 +90,25 @@ proc port_figures {} {
       set slack [get_property $end slack]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
+        dict set ::port_worst $name "[get_full_name [get_property $end startpoint]] to [get_full_name [get_property $end endpoint]]"
       }
     }
     dict set figures $name [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
   }
   return $figures
 }
+
+# Name the path of each port figure that port_figures found last
+proc port_worst_note {label} {
+  set words {}
+  foreach name {input_setup input_hold output_setup output_hold} {
+    if {[dict exists $::port_worst $name]} {
+      lappend words "$name [dict get $::port_worst $name]"
+    }
+  }
+  note "$label: [join $words {; }]"
+}
+set ::port_worst [dict create]
 
 proc compare {label found expected} {
   set words {}
@@ -250,6 +263,7 @@ switch -- $item {
       set written [figures_of $text]
     }
     compare "model against flat timing" [port_figures] $written
+    port_worst_note "model, worst paths"
   }
 
   parasitics_ss_100C_1v60 - parasitics_tt_025C_1v80 - parasitics_ff_n40C_1v95 - shift {
