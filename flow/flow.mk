@@ -93,7 +93,7 @@ $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb $(ORFS_STAMPS)/drt.sha
 # against the first round's routed wires, since the first one's estimate for
 # the nets that it changed came out low (r7: 47 pins over the slew limit after
 # its route, 3 before).
-eco: $(ORFS_RESULTS)/5_5_eco.odb
+eco: $(ORFS_RESULTS)/5_6_eco.odb
 
 $(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_route.odb $(ORFS_STAMPS)/eco.sha
 	ZAE_ECO_INPUT=5_route ZAE_ECO_STEM=5_4_eco \
@@ -103,14 +103,22 @@ $(ORFS_RESULTS)/5_5_eco.odb: $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_STAMPS)/eco.sha
 	ZAE_ECO_INPUT=5_4_eco ZAE_ECO_STEM=5_5_eco \
 	  $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 
+# A third round routes again the signal nets that the second round's check
+# pairs with a trunk: from an empty build folder at the release commit, the
+# second round left one met3 spacing between net33066 and the drop net
+# ztrunk_core_d0s_9 (run r9), which sign-off's routing check failed.
+$(ORFS_RESULTS)/5_6_eco.odb: $(ORFS_RESULTS)/5_5_eco.odb $(ORFS_STAMPS)/eco.sha
+	ZAE_ECO_INPUT=5_5_eco ZAE_ECO_STEM=5_6_eco \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco
+
 final: $(ORFS_RESULTS)/6_final.odb
 
 # The repaired database stands in for the density fill step's, which only
 # copies its input since the flow's USE_FILL is 0, and gets its net names
 # mended before the final report
-$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_5_eco.odb $(ORFS_STAMPS)/final.sha
-	cp $(ORFS_RESULTS)/5_5_eco.odb $(ORFS_RESULTS)/6_1_fill.odb
-	cp $(ORFS_RESULTS)/5_5_eco.sdc $(ORFS_RESULTS)/6_1_fill.sdc
+$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_6_eco.odb $(ORFS_STAMPS)/final.sha
+	cp $(ORFS_RESULTS)/5_6_eco.odb $(ORFS_RESULTS)/6_1_fill.odb
+	cp $(ORFS_RESULTS)/5_6_eco.sdc $(ORFS_RESULTS)/6_1_fill.sdc
 	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/names.tcl RUN_LOG_NAME_STEM=6_1_names
 	$(ORFS_MAKE) do-6_final.sdc do-6_report elapsed
 
