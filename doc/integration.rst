@@ -9,11 +9,13 @@ runs on two asynchronous clocks, ``core_clk`` at 80 MHz and ``ch_clk`` at
 power, clock, reset and test it, and read its hand-off views. The behaviour
 at the ports is specified in the interface specification.
 
-This note describes release 1.0, built from commit 8af2a9f (run r8's build;
-the README's record "Release 1.0"). Its sign-off run gives SIGNOFF PASS, but
-the plan's clock insertion, skew and trunk targets and its routing layer
-targets are missed (see What is open). The figures below come from that
-build unless the text names another run.
+This note describes release 1.0, commit 8af2a9f (the README's record
+"Release 1.0"). Built from an empty folder (run r9), its sign-off gives
+SIGNOFF FAIL on setup (-0.032 ns at one endpoint), one transition and one
+met3 spacing; the same commit gave SIGNOFF PASS from the kept build folder of
+run r8. The block is not signed off, and the plan's clock insertion, skew and
+trunk targets and its routing layer targets are missed (see What is open).
+The figures below come from r9 unless the text names another run.
 
 Outline
 -------
@@ -213,7 +215,7 @@ therefore reach the block's clock pin earlier than the registers on your side
 of the interface by the block's mean insertion delay, and your timing must
 allow for the skew among the block's port registers.
 
-.. list-table:: Insertion delay and skew, release build
+.. list-table:: Insertion delay and skew, release run r9
    :header-rows: 1
 
    * - Figure
@@ -229,21 +231,21 @@ allow for the skew among the block's port registers.
      - 0.794 ns and 0.535 ns
      - sign-off
    * - Latest arrival at a register or SRAM clock pin, ss
-     - 4.415 ns (target 4.0 ns)
+     - 4.409 ns (target 4.0 ns)
      - 1.754 ns
      - project clock check
    * - Skew over every register and SRAM clock pin, ss
-     - 1.003 ns (target 0.6 ns)
+     - 0.991 ns (target 0.6 ns)
      - 0.430 ns
      - project clock check
    * - Skew of the port registers about the mean, ss
-     - 0.480 ns (limit 0.5 ns)
-     - 0.208 ns
+     - 0.473 ns (limit 0.5 ns)
+     - 0.208 ns (r8)
      - sign-off
 
-The figures are those of the release run's sign-off report and project
-clock check (records "r8: trunks fenced in the repair stage, and a second
-repair round" and "Release 1.0"). All of them rest on the SRAMs' typical-only views and
+The figures are those of r9's sign-off report and project clock check
+(record "Release 1.0"); the mean arrivals are the same to the picosecond in
+r8. All of them rest on the SRAMs' typical-only views and
 are estimates. Each Liberty view also carries the insertion of its corner as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on both clock pins, for
 your clock tree tool.
@@ -289,7 +291,7 @@ Scan chains
 Scan is full, with separate chains for each clock domain. Every chain port is
 on the west edge.
 
-.. list-table:: Chains of the release build (the same as every run since r4)
+.. list-table:: Chains of the release run r9 (the same as every run since r4)
    :header-rows: 1
 
    * - Chains
@@ -367,7 +369,7 @@ checked unaged.
 
 To time the block flat at a corner, read it as follows. With these views
 OpenSTA gave the block's sign-off setup and hold slack exactly at ss on the
-release build (+0.033 ns and +0.247 ns), and setup within 18 ps at tt and ff
+release run r9 (-0.032 ns and +0.244 ns; r8: +0.033 and +0.247 ns), and setup within 18 ps at tt and ff
 (3.252 against 3.235 ns, 4.312 against 4.294 ns), where sign-off picks its
 own reference pins; on run r4 it was within 2 ps there.
 
@@ -400,8 +402,8 @@ their transitions, so that your own driver delay is not counted twice. Note
 these limits of the models:
 
 - A clock to output arc gives the late time only. For hold at your side of
-  the outputs, the earliest time is lower (in the header: 4.122 ns for
-  ``core_clk`` and 2.075 ns for ``ch_clk`` at ss).
+  the outputs, the earliest time is lower (in the header: 4.120 ns for
+  ``core_clk`` and 2.077 ns for ``ch_clk`` at ss).
 - The arcs take no credit for the clock path shared inside the block, so
   output setup is slightly pessimistic.
 - At ff, the worst input misses hold by 16 ps when no driver delay is added:
@@ -416,7 +418,7 @@ The read-back timed each model against the SDC's port budgets and compared it
 with flat timing of the routed block without input drivers. Each cell gives
 the model's slack first.
 
-.. list-table:: Worst port slack of the release build (ns), model and flat
+.. list-table:: Worst port slack of the release run r9 (ns), model and flat
    :header-rows: 1
 
    * - Corner
@@ -425,20 +427,20 @@ the model's slack first.
      - Output setup
      - Output hold
    * - ss
-     - 0.482 and 0.482
+     - 0.482 and 0.483
      - 0.068 and 0.068
-     - 0.927 and 1.43
-     - 0.936 and 0.75
+     - 0.925 and 1.428
+     - 0.936 and 0.751
    * - tt
-     - 3.28 and 3.279
+     - 3.279 and 3.279
      - 0.027 and 0.027
-     - 3.927 and 4.126
-     - 0.438 and 0.355
+     - 3.925 and 4.124
+     - 0.436 and 0.354
    * - ff
      - 4.324 and 4.324
      - -0.016 and -0.016
-     - 4.848 and 4.908
-     - 0.271 and 0.214
+     - 4.847 and 4.907
+     - 0.27 and 0.213
 
 For the chip's sign-off, time the block flat with the netlist, SPEF, SDC and
 grade files, since that is how the block itself is signed off.
@@ -446,17 +448,20 @@ grade files, since that is how the block itself is signed off.
 What is open
 ------------
 
-The sign-off passes (SIGNOFF PASS in the release run), with nothing left in
-``signoff/pending``. These targets of the plan, checked by the project's own
-scripts, are missed; the README lists the attempts made on each:
+The release run r9 fails sign-off on four items, each in ``signoff/pending``:
+setup -0.032 ns at ``u_mapper/stripe_end[2]``, one ``din0`` buffer input at
+0.7527 ns against 0.75 ns, and one met3 spacing (routing and drc) at
+(86.7, 513.1) um, near the west end. These targets of the plan, checked by
+the project's own scripts, are missed as well; the README lists the attempts
+made on each:
 
-- ``core_clk`` insertion 4.415 ns and skew 1.003 ns at ss, against 4.0 ns
+- ``core_clk`` insertion 4.409 ns and skew 0.991 ns at ss, against 4.0 ns
   and 0.6 ns. Balance your tree against the port registers' mean arrival
   above; the port skew itself meets sign-off's 0.5 ns.
-- 421 trunk pins over the 0.40 ns clock transition at ss (worst 0.621 ns),
+- 421 trunk pins over the 0.40 ns clock transition at ss (worst 0.616 ns),
   the far drop inputs of the east spine; register clock pins meet 150 ps at
   tt and 0.22 ns at ss.
-- Parts of the trunks run on met1 to met3 or at single width, and 314
+- Parts of the trunks run on met1 to met3 or at single width, and 312
   signal nets have wire on met5. The abstract shows met5 as used inside the
   block, so route no wire of yours over it.
 - The input hold at ff without a driver, above.

@@ -185,8 +185,8 @@ macro area over the core area).
    * - r8
      - r7's routed database, repair stage of 6b287f7 in two rounds with the
        trunks fenced, ``make signoff`` with ``--record``: SIGNOFF FAIL only
-       on five pending rows with nothing left to fail; the run again with
-       the rows removed (8af2a9f) is the release run
+       on five pending rows with nothing left to fail; signed off again from
+       this kept folder at 8af2a9f with the rows removed: SIGNOFF PASS
      - +0.033
      - met
      - 0
@@ -195,8 +195,43 @@ macro area over the core area).
      - 0 router violations, 0 drc, lvs clean
      - 72,563 with taps and fill left out, 18,627 diodes
      - 46.04%
+   * - r9
+     - release run: ``make signoff`` at 8af2a9f from an empty build folder,
+       with ``--record``: SIGNOFF FAIL on slack, electrical (1 pin at
+       0.7527 ns), routing and drc (1 met3 spacing), 25 checks pass
+     - -0.032 (1 endpoint)
+     - met
+     - -0.032
+     - +0.040 (ff)
+     - 0
+     - 1 router violation, 1 drc (the same spacing), lvs clean
+     - 72,553 with taps and fill left out, 18,611 diodes
+     - 46.04%
+   * - r9c
+     - r9's routed database (detailed route again, same checksum), repair
+       stage of e59becf (router check in a child session), two rounds;
+       no sign-off run
+     - stage: -0.032
+     - not timed
+     - stage: -0.032
+     - stage: +0.007
+     - 0
+     - same DEF as r9 after both rounds; router check: no short
+     - as r9
+     - as r9
+   * - r10
+     - r9c's build, a third repair round (main's flow.mk); sign-off not
+       finished when recorded
+     - stage: -0.099 (1 endpoint)
+     - not timed
+     - stage: -0.099
+     - stage: +0.006
+     - 0
+     - router check: no met3 mark, no short
+     - not counted
+     - not measured
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
-trunks", "Trunk probes t1 to t10", "r2: first routed block and whole sign-off
-run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0", and "Project checks seen to fail".
+trunks", "Trunk probes t1 to t11", "r2: first routed block and whole sign-off
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", and "Project checks seen to fail".

@@ -1,4 +1,4 @@
-Trunk probes t1 to t10
+Trunk probes t1 to t11
 ======================
 
 What was run
