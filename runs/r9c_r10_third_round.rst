@@ -59,9 +59,18 @@ the one path without margin (``u_mapper/current_stripe[1]`` to
 ``u_mapper/stripe_end[2]``) came out at -0.099 ns after its route, against
 -0.019 ns in its own estimate before routing: the round's repair of that path
 does not survive the route. The figures are the stage's own, from sign-off's
-rule decks in a child extraction. ``make -j2 signoff`` of this build was
-still running when this record was written; its verdict is not part of this
-record.
+rule decks in a child extraction. ``make -j2 signoff NUM_CORES=8
+SIGNOFF_FLAGS="-j 8"`` of this build (no ``--record``) gave, by 22:39::
+
+    PASS  antenna      1 of 1 items passed, 353 s
+    PASS  electrical   19 of 19 items passed, 668 s
+    FAIL  slack        47 of 48 items passed, 671 s
+            fail setup/func/ss_100C_1v60: -0.098584 ns (at least 0), u_mapper/current_stripe[1]$_DFFE_PP_/Q to u_mapper/stripe_end[2]$_DFFE_PP_/D; 1 of 41793 endpoints miss
+    PASS  routing      5 of 5 items passed, 1213 s
+    PASS  lvs          11 of 11 items passed, 1404 s
+
+The drc check, the verdict line and the project's checks had not finished
+when this record was written, so they are not part of it.
 
 What is open
 ------------

@@ -220,14 +220,15 @@ macro area over the core area).
      - as r9
      - as r9
    * - r10
-     - r9c's build, a third repair round (main's flow.mk); sign-off not
+     - r9c's build, a third repair round (main's flow.mk); sign-off:
+       slack FAIL, electrical, routing, lvs and antenna pass, drc not
        finished when recorded
-     - stage: -0.099 (1 endpoint)
+     - -0.099 (1 endpoint)
      - not timed
-     - stage: -0.099
+     - -0.099
      - stage: +0.006
      - 0
-     - router check: no met3 mark, no short
+     - 0 router violations, lvs clean, drc not finished
      - not counted
      - not measured
 
