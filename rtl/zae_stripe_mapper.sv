@@ -175,8 +175,11 @@ module zae_stripe_mapper
   // Accept beats
 
   logic                tb_space;
+  logic                window_open;
   logic                window_hold;
+  logic                beat_take;
   logic                beat_fire;
+  logic                stripe_step;
   logic                tb_load_beat;
   logic                tb_load_seal;
   logic                last_beat;
@@ -190,8 +193,7 @@ module zae_stripe_mapper
   logic                current_framing;
 
   assign tb_space    = !tb_valid || tb_ready;
-  assign window_hold = current_unit == 4'd0 && current_beat == 8'd0
-                       && !window_free[{current_slot, current_stripe[1:0]}];
+  assign window_hold = current_unit == 4'd0 && current_beat == 8'd0 && !window_open;
 
   assign beat_ready = current_valid && !current_seal && (current_drop || (tb_space && !window_hold));
   assign beat_fire  = beat_valid && beat_ready;
@@ -199,10 +201,36 @@ module zae_stripe_mapper
   assign tb_load_beat = beat_fire && !current_drop;
   assign tb_load_seal = current_valid && current_seal && tb_space;
 
+  // Take the last beat of a unit without the window check. The check holds
+  // only beat 0, so beat_take equals beat_fire wherever unit_end is set, and
+  // the job and stripe steps stay off the window lookup.
+  assign beat_take    = beat_valid && current_valid && !current_seal && (current_drop || tb_space);
   assign unit_end     = current_beat == 8'hFF;
   assign last_beat    = current_last_unit && unit_end;
-  assign current_done = tb_load_seal || (beat_fire && last_beat);
+  assign stripe_step  = beat_take && unit_end && current_unit == 4'(DATA_UNITS - 1);
+  assign current_done = tb_load_seal || (beat_take && last_beat);
   assign pop          = queue_count != 2'd0 && (!current_valid || current_done);
+
+  // Look up the window of the next cycle's stripe a cycle ahead. A window
+  // entry is taken only by this unit's own opening, after its check has
+  // passed, so the registered copy can lag only on a release, which then
+  // holds the first beat one more cycle.
+  logic window_open_head;
+  logic window_open_step;
+  logic window_open_same;
+
+  assign window_open_head = window_free[{head.slot, head.stripe[1:0]}];
+  assign window_open_step = window_free[{current_slot, current_stripe[1:0] + 2'd1}];
+  assign window_open_same = window_free[{current_slot, current_stripe[1:0]}];
+
+  always_ff @(posedge clk) begin
+    if (pop)
+      window_open <= window_open_head;
+    else if (stripe_step)
+      window_open <= window_open_step;
+    else
+      window_open <= window_open_same;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
