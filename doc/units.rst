@@ -228,7 +228,11 @@ The mapper pulses ``open_valid`` for one cycle, with ``open_slot``,
 ``open_stripe`` (20) and ``open_end`` (22, the zone offset after the stripe's
 last unit, at most the capacity), in the first cycle in which beat 0 of unit 0
 of a stripe is shown on ``tb_*``, and holds that beat until
-``window_free[4 x slot + stripe mod 4]`` is high. ``ring_wr_valid`` likewise
+``window_free[4 x slot + stripe mod 4]`` is high. The mapper samples that bit
+one cycle ahead, for the slot and stripe of the next cycle, so a window that
+the completion unit frees is seen one cycle later. Only the mapper's own
+``open_valid`` takes a window entry, so the sampled bit is never stale the
+other way. ``ring_wr_valid`` likewise
 pulses once, in the cycle in which the last beat of a WRITE or a ring-entry
 seal is first shown. At the last beat of a WRITE,
 and at a ring-entry seal, it sends ``ring_wr_valid``, ``ring_wr_slot`` and
