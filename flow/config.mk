@@ -88,6 +88,11 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # Clock tree: flow/cts.tcl replaces the flow's tree step. It builds the trunks,
 # then reads the constraints again and repairs in hooks/post_cts.tcl.
+# ZAE_TRUNK_DRAW = 1 seats the trunk buffers between the met4 straps and draws
+# the horizontal trunks on met4 and met5 (hooks/trunk_draw.tcl) in place of
+# their own guides; probe t12 measured heavier hops with it, so it is off.
+# Make does not track it: build a variant with it in a build folder of its own.
+export ZAE_TRUNK_DRAW ?= 0
 export HOLD_SLACK_MARGIN = 0.1
 
 # Keep repair_timing from removing buffers, since in a trial it took out the

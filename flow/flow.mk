@@ -23,8 +23,9 @@ ORFS_PLACE_IN    = flow/hooks/global_place.tcl flow/hooks/dout1_buffers.tcl flow
                    flow/hooks/scan_enable_tree.tcl \
                    flow/hooks/place.tcl
 ORFS_CTS_IN      = flow/cts.tcl flow/hooks/trunk.tcl flow/hooks/net_repair.tcl flow/hooks/post_cts.tcl
-ORFS_GRT_IN      = flow/hooks/global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/trunk_guides.tcl
-ORFS_DRT_IN      = flow/hooks/detail_route.tcl flow/hooks/post_detail_route.tcl
+ORFS_GRT_IN      = flow/hooks/global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/trunk_guides.tcl \
+                   flow/hooks/trunk_draw.tcl
+ORFS_DRT_IN      = flow/hooks/detail_route.tcl flow/hooks/post_detail_route.tcl flow/hooks/trunk_regular.tcl
 ORFS_ECO_IN      = flow/eco.tcl
 ORFS_FINAL_IN    = flow/names.tcl
 

@@ -1,4 +1,4 @@
-Trunk probes t1 to t11
+Trunk probes t1 to t13
 ======================
 
 What was run
@@ -187,3 +187,79 @@ planned load the insertion would come to about 3.5 ns (an estimate from
 these figures, not a run). The skew follows the
 same hops: the east outer spine nets (``seo``, 33 nets, the most loaded) feed
 the latest drops.
+
+Probe t12: drawn trunk, two tracks a gap
+----------------------------------------
+
+With ``ZAE_TRUNK_DRAW=1`` the tree stage seats every trunk buffer in a gap
+between two met4 straps (at most six a gap, then fixed), and the global-route
+hook draws the 81 horizontal trunk nets (root, step, feed, spine; not the port
+nets) as special wiring: a double-width met5 run on a track in a gap between
+met5 straps, a double-width met4 column from the run to each pin, and a via
+stack in the pin's cell, with a met3 jog where a column must step aside. Both
+routers leave special nets alone, and the detailed-route hook gives them back
+as routed wiring (``hooks/trunk_regular.tcl``). t12 put two tracks in each
+12 um gap, each 1.6 um from its strap.
+
+The probe ran in a scratch build on the placed database of the release commit
+(``3_place.odb`` of r9, 8af2a9f, with that commit's mapper), through the tree
+stage, global route and detailed route at six threads, with an earlier form
+of ``trunk_draw.tcl`` that put two tracks in each gap (the committed form is
+t13's). The repair stage's first round ran only as far as its extraction and
+was then stopped. Global route had no overflow, the detailed route ended with no
+violations (51,847 after its first pass, against 53,935 for r9), and all 81
+nets were drawn. On the drawn nets the trunk report finds met4 and met5 only,
+double width, apart from 133 met3 jogs of 2.3 to 4.6 um. The drop nets are
+routed by the router as before.
+
+The level probe (``scripts/level_probe.tcl``) read the routed database with
+the repair stage's slow extraction of it (``5_4_eco_before_slow.spef``), as
+t11 did for r9::
+
+    level   cells  r9 (t11) load mean / max (fF)  t12 load mean / max (fF)  t12 out slew (ns)
+    rw, re    1+1  226, 230                        309, 311                  0.471, 0.477
+    mw, me    1+2  285, 297 to 299                 404, 347 to 370           0.613, 0.563
+    fw, fe    4+8  306 to 320, 327 to 346          405 to 449                0.676, 0.673
+    spine      59  288 / 392                       409 / 541                 0.815
+    drop      406  123 / 245                       128 / 246                 0.387
+
+The latest register clock pin came at 4.949 ns (r9: 4.413 ns), the earliest
+at 1.400 ns. The drawn hops carry about 100 fF more than the router's. On
+``ztrunk_core_fe_3_net`` the extracted wire is 262 fF to ground and 144 fF of
+coupling, against 151 and 155 fF in r9: the double-width met5 run 1.6 um
+beside a supply strap over its whole length, with the met4 columns of up to
+150 um (median track distance 51 um), costs more than the router's mix of
+met3 and met5. t12 therefore does not improve insertion, skew or trunk slew.
+
+Probe t13: drawn trunk, one track a gap
+---------------------------------------
+
+t13 repeated t12 from the same placed database with one met5 track in the
+middle of each gap, 4.4 um from either strap, and every track open to every
+net. The detailed route again ended clean (53,958 violations after its first
+pass), and the trunk report again finds met4 and met5 only on the drawn
+nets, with 132 met3 jogs of 2.3 to 5.1 um. The slow extraction came from an
+OpenRCX run with sign-off's rule deck and via resistances on the routed
+database (the repair stage was not run)::
+
+    level   cells  r9 (t11) load mean / max (fF)  t13 load mean / max (fF)  t13 out slew (ns)
+    rw, re    1+1  226, 230                        264, 240                  0.407, 0.372
+    mw, me    1+2  285, 297 to 299                 374, 300 to 407           0.570, 0.617
+    fw, fe    4+8  306 to 320, 327 to 346          361 to 402                0.566, 0.611
+    spine      59  288 / 392                       487 / 775                 1.167
+    drop      406  123 / 245                       128 / 243                 0.385
+
+The root nets gained most from the distance to the straps (about 50 fF on
+``rw_0``). With one track a gap, the 40 or so spine and feed nets that
+overlap at a quarter point need tracks up to 715 um from their drivers
+(median 109 um), and their double-width met4 columns make the spine nets
+heavier than in any earlier run. The latest register clock pin came at
+4.972 ns (r9: 4.413 ns).
+
+Both probes show that the drawn double-width trunk holds the horizontal nets
+to met4 and met5 but carries more than the router's mixed wiring, because a
+double-width met5 run of 1.25 mm near the straps and the long met4 columns
+add more capacitance than the met3 they replace. The switch
+(``ZAE_TRUNK_DRAW``) stays off. Holding the trunk layers and the 0.40 ns
+slew together needs shorter hops (more trunk levels) as well as the drawn
+wiring, which costs insertion; neither probe tried that.

@@ -14,3 +14,8 @@ set_global_routing_layer_adjustment met5 0.1
 
 # Keep tie cells apart from their neighbours
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Draw the horizontal clock trunks, which both routers then leave alone
+if { $::env(ZAE_TRUNK_DRAW) } {
+  source $::env(ZAE_FLOW_DIR)/hooks/trunk_draw.tcl
+}

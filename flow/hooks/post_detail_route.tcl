@@ -1,5 +1,10 @@
 # Signal wire on met5
 
+# Give drawn trunks back as routed wiring first
+if { $::env(ZAE_TRUNK_DRAW) } {
+  source $::env(ZAE_FLOW_DIR)/hooks/trunk_regular.tcl
+}
+
 # The router may take met5 for a signal net, since the layer range that it is
 # given for the trunks holds for every net. Name those nets in the route log.
 set zpr_met5 [[ord::get_db_tech] findLayer met5]

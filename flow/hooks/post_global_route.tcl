@@ -7,5 +7,7 @@ repair_antennas -diode_only -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-# Give the horizontal clock trunks their own met5 rows
-source $::env(ZAE_FLOW_DIR)/hooks/trunk_guides.tcl
+# Give the horizontal clock trunks their own met5 rows, unless they are drawn
+if { !$::env(ZAE_TRUNK_DRAW) } {
+  source $::env(ZAE_FLOW_DIR)/hooks/trunk_guides.tcl
+}

@@ -398,6 +398,118 @@ foreach item $channel_roots {
 }
 lappend ::zae_trunk_nets $channel_net
 
+# Seat the trunk buffers between the met4 supply straps
+# Each trunk buffer gets a row and a gap between two straps of its own, near
+# where the tree put it, so that the drawn trunk's met4 columns rise from
+# both of its pins clear of the straps and of each other (hooks/trunk_draw.tcl).
+# A gap holds at most six buffers; the buffers are then fixed.
+proc zae_seat_trunk_cells { } {
+  set straps {}
+  foreach net [$::zae_block getNets] {
+    if { ![$net isSpecial] } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] && [[$box getTechLayer] getName] eq "met4" && [$box getDY] > [$box getDX] } {
+          lappend straps [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 -unique $straps]
+  set gaps {}
+  foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+    set low [expr { [lindex $left 1] + 360 }]
+    set high [expr { [lindex $right 0] - 9043 }]
+    if { $high >= $low } {
+      lappend gaps [list $low $high]
+    }
+  }
+  set fixed [dict create]
+  foreach inst [$::zae_block getInsts] {
+    if { [$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK" } {
+      set box [$inst getBBox]
+      dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set rows {}
+  foreach row [$::zae_block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set width [$::zae_trunk_master getWidth]
+  set height [$::zae_trunk_master getHeight]
+  set used {}
+  set count 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$::zae_block getInsts]] {
+    if { ![string match ztrunk_* [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set center_x [expr { $x + $width / 2 }]
+    set center_y [expr { $y + $height / 2 }]
+    set candidates {}
+    foreach gap $gaps {
+      lassign $gap low high
+      if { abs(($low + $high) / 2 - $center_x) > 600000 } {
+        continue
+      }
+      foreach row $rows {
+        lassign $row row_y row_low row_high orient site
+        if { abs($row_y + $height / 2 - $center_y) > 80000 || $low < $row_low || $high + $width > $row_high } {
+          continue
+        }
+        lappend candidates [list $gap $row [expr { abs(($low + $high) / 2 - $center_x) + 3 * abs($row_y + $height / 2 - $center_y) }]]
+      }
+    }
+    set seated 0
+    foreach candidate [lsort -integer -index 2 $candidates] {
+      lassign $candidate gap row
+      lassign $gap low high
+      lassign $row row_y row_low row_high orient site
+      if { [dict exists $used $low] && [llength [dict get $used $low]] >= 6 } {
+        continue
+      }
+      if { [dict exists $used $low] && $row_y in [dict get $used $low] } {
+        continue
+      }
+      set start [expr { $row_low + (($low - $row_low + $site - 1) / $site) * $site }]
+      for { set cell_x $start } { $cell_x <= $high } { incr cell_x $site } {
+        set clear 1
+        if { [dict exists $fixed $row_y] } {
+          foreach item [dict get $fixed $row_y] {
+            lassign $item fx1 fx2
+            if { $fx1 < $cell_x + $width && $cell_x < $fx2 } {
+              set clear 0
+              break
+            }
+          }
+        }
+        if { $clear } {
+          $inst setOrient $orient
+          $inst setLocation $cell_x $row_y
+          $inst setPlacementStatus FIRM
+          dict lappend used $low $row_y
+          incr count
+          set seated 1
+          break
+        }
+      }
+      if { $seated } {
+        break
+      }
+    }
+    if { !$seated } {
+      utl::error FLW 926 "No seat between the met4 straps for trunk buffer [$inst getName]."
+    }
+  }
+  puts "Trunk: $count trunk buffers seated between the met4 straps, [llength $gaps] gaps"
+}
+if { $::env(ZAE_TRUNK_DRAW) } {
+  zae_seat_trunk_cells
+}
+
 # Give trunk nets double width on met4 and met5
 create_ndr -name zae_trunk -width {met4 0.6 met5 3.2}
 foreach net $::zae_trunk_nets {
