@@ -105,10 +105,9 @@ export PRE_GLOBAL_ROUTE_TCL  = $(ZAE_FLOW_DIR)/hooks/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ZAE_FLOW_DIR)/hooks/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
-# Detailed routing: the router takes its layer range from the block, so the
-# pre-route hook routes the clock trunks alone on met1 to met5 and freezes
-# them, the flow's route then takes every other net on met1 to met4, and the
-# post-route hook thaws the trunks
+# Detailed routing: the pre-route hook opens met5 to the router for the trunk
+# guides, and the post-route hook gives drawn trunks back as routed wiring and
+# names the signal nets that reached met5
 export PRE_DETAIL_ROUTE_TCL  = $(ZAE_FLOW_DIR)/hooks/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(ZAE_FLOW_DIR)/hooks/post_detail_route.tcl
 export DETAILED_ROUTE_ARGS  = -droute_end_iter 64 -verbose 1
