@@ -231,8 +231,20 @@ macro area over the core area).
      - 0 router violations, lvs clean, drc not finished
      - not counted
      - not measured
+   * - r11
+     - ``make signoff`` at 9268f57 (mapper window lookup registered) from an
+       empty build folder, with ``--record``: SIGNOFF FAIL on clocks (port
+       skew 0.510 ns) and on four pending rows with nothing under them
+     - +0.140
+     - +0.058 (``scan_out[6]``)
+     - 0
+     - +0.057 (ff)
+     - 0
+     - 0 router violations, drc clean, lvs clean
+     - 73,921 (sign-off's count), diodes not counted
+     - 46.07%
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
-trunks", "Trunk probes t1 to t11", "r2: first routed block and whole sign-off
-run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", and "Project checks seen to fail".
+trunks", "Trunk probes t1 to t13", "r2: first routed block and whole sign-off
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", and "Project checks seen to fail".
