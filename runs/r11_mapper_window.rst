@@ -92,6 +92,9 @@ router violation, short or open.
    * - Synthesized cells
      - 38,013
      - 38,341
+   * - Antenna diodes (final database)
+     - 18,611
+     - 19,766
 
 Every other check passed: lock, design, size, structure, bench, equiv,
 coverage, crossings, grid, antenna, parasitics, corners, placement, power,
@@ -113,8 +116,22 @@ ahead of timing repair; it was not tried in this run.
 
 The rows for slack, electrical, routing and drc had nothing under them, and
 sign-off fails a pending row under which nothing fails, so they were removed.
-A second sign-off run on r11's layout with the new pending file (no
-``--record``) is in the record of this run's recheck below.
+
+Recheck
+-------
+
+``signoff run signoff/zae.toml -j 8`` ran again on r11's build folder with
+the new ``signoff/pending`` (only the port skew row) and without
+``--record`` (36 min)::
+
+    OPEN  clocks       15 of 16 items passed, 913 s
+            fail port_skew/func/ss_100C_1v60/core_clk: 0.51001 ns (at most 0.5), ...
+    PASS  drc          3 of 3 items passed, 2142 s
+    PASS  record       40 of 40 items passed, 0 s
+    SIGNOFF OPEN zae (not signed off): 29 passed; open: clocks; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared the run's figures with ``runs/signoff.csv`` as
+r11 wrote it, and all 40 agreed.
 
 Project checks
 --------------
@@ -147,7 +164,7 @@ Project checks
 Not checked
 -----------
 
-The diodes of r11 were not counted. ``make views`` wrote and read back the
+``make views`` wrote and read back the
 hand-off views of r11, but the integration notes still describe release
 1.0's views (r9). r9's and r11's builds differ from synthesis on, so the
 tree figures move with placement as much as with the change.

@@ -241,7 +241,7 @@ macro area over the core area).
      - +0.057 (ff)
      - 0
      - 0 router violations, drc clean, lvs clean
-     - 73,921 (sign-off's count), diodes not counted
+     - 73,921 (sign-off's count), 19,766 diodes
      - 46.07%
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
