@@ -22,7 +22,8 @@ ORFS_FLOORPLAN_IN = flow/hooks/pins.tcl flow/hooks/scan.tcl flow/hooks/macros.tc
 ORFS_PLACE_IN    = flow/hooks/global_place.tcl flow/hooks/dout1_buffers.tcl flow/hooks/sram_input_buffers.tcl flow/hooks/scan_stitch.tcl \
                    flow/hooks/scan_enable_tree.tcl \
                    flow/hooks/place.tcl
-ORFS_CTS_IN      = flow/cts.tcl flow/hooks/trunk.tcl flow/hooks/net_repair.tcl flow/hooks/post_cts.tcl
+ORFS_CTS_IN      = flow/cts.tcl flow/hooks/trunk.tcl flow/hooks/net_repair.tcl flow/hooks/post_cts.tcl \
+                   flow/hooks/port_skew.tcl
 ORFS_GRT_IN      = flow/hooks/global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/trunk_guides.tcl \
                    flow/hooks/trunk_draw.tcl
 ORFS_DRT_IN      = flow/hooks/detail_route.tcl flow/hooks/post_detail_route.tcl flow/hooks/trunk_regular.tcl

@@ -19,7 +19,7 @@ FLOW_ADDED = re.compile(r"^(input|output|place|wire|rebuffer|split|clone|hold|cl
 # Names of the clock tree cells, which come after the placement that check_floorplan.py sees.
 # The tree builder puts the clock net's name, escaped slashes and all, into the
 # instance name, so these are matched on the whole name.
-CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|delaybuf_|ztrunk_|zleaf_)")
+CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|delaybuf_|ztrunk_|zleaf_|zskew_)")
 PORT_CLOCKS = ("core_clk", "ch_clk")
 TRUNK_PREFIX = "ztrunk_"
 TOP_SIGNAL_LAYER = "met4"
