@@ -1,51 +1,31 @@
-# Clock delay on the early port registers
+# Clock delay on early port registers
 
 # Sign-off holds every register on a port path within 0.5 ns of its clock's
-# mean arrival over all registers (the limit for a block with macros). The
-# tree's skew is about 1.0 ns, and in run r11 u_completion/released_end[23]
-# came 0.510 ns early after routing. This stage's estimate of r11 put it
-# 0.340 ns early, and the next port registers 0.270 and 0.243 ns early, which
-# were 0.434 and 0.430 ns after routing: 1.5 to 1.8 times the estimate. So
-# each port register more than 0.15 ns early in this
-# estimate gets a clock buffer between its clock net and its clock pin (one
-# buffer for the early registers of one net, at their centroid), and the step
-# repeats for those still early, at most three times. A clkbuf_2 there adds
-# about 0.155 ns. Nothing is done for late port registers, which r11 had at
-# most 0.244 ns late in this estimate and 0.140 ns late after routing; the
-# step reports them.
-#
-# The step runs after the constraints are read with the built tree, and the
-# caller reads them again when it inserted a buffer, so that the port
-# budgets count from the new mean.
-
+# mean arrival. Run r11 missed that by 10 ps at a register that this stage's
+# estimate put 0.340 ns early, and its early port registers came out 1.5 to
+# 1.8 times as early after routing, so registers more than 0.15 ns early here
+# get a clock buffer of their own. A group is held to four registers and
+# 15 fF, since a clkbuf_2 at seven registers gave 0.263 ns of transition at ss.
 set ::zae_skew_block [ord::get_db_block]
 set ::zae_skew_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set ::zae_skew_margin 0.15
+set ::zae_skew_late_limit 0.35
+set ::zae_skew_fanout 4
+set ::zae_skew_load 15.0
+set ::zae_skew_slew_limit 0.20
 set ::zae_skew_count 0
+set ::zae_skew_emptied 0
 
-# Register cells on port paths of the functional mode, {name cell}
-# The test ports are left out and held at 0 while the cones are traced, as in
-# sign-off's functional mode, where the scan chains and the test reset muxes
-# carry no path. Without that the cones held 1,296 core_clk registers.
+# Find the register cells on functional port paths, as {name cell}
+# Only scan_in is left out. scan_en and test_mode are held at 0 while the
+# cones are traced, as in sign-off's functional mode, where the scan inputs
+# and the test reset muxes carry no path; the chain ends still drive scan_out.
 proc zae_skew_port_registers { } {
-  set test {scan_en test_mode scan_in* scan_out*}
   set inputs {}
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
-    set is_test 0
-    foreach pattern $test {
-      if { [string match $pattern $name] } {
-        set is_test 1
-      }
-    }
-    if { !$is_test } {
+    if { ![string match scan_in* $name] && $name ni {scan_en test_mode} } {
       lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if { ![string match scan_out* [get_full_name $port]] } {
-      lappend outputs $port
     }
   }
   set test_inputs [get_ports {scan_en test_mode}]
@@ -54,16 +34,14 @@ proc zae_skew_port_registers { } {
   foreach cell [get_fanout -from $inputs -flat -only_cells -endpoints_only -trace_arcs enabled] {
     dict set registers [get_full_name $cell] $cell
   }
-  foreach cell [get_fanin -to $outputs -flat -only_cells -startpoints_only -trace_arcs enabled] {
+  foreach cell [get_fanin -to [all_outputs] -flat -only_cells -startpoints_only -trace_arcs enabled] {
     dict set registers [get_full_name $cell] $cell
   }
   unset_case_analysis $test_inputs
   return $registers
 }
 
-# Latencies at the slow corner, midway between early and late, as the port
-# budgets take them: {pin_name seconds} and the mean over all registers, from
-# the measure that the constraints' mean_clock_arrival uses
+# Read slow-corner latencies and their mean, as the port budgets take them
 proc zae_skew_latencies { clock } {
   lassign [::clock_arrival::measure $clock] name pins means
   if { ![dict exists $means slow] } {
@@ -78,7 +56,7 @@ proc zae_skew_latencies { clock } {
   return [list $latencies [dict get $means slow]]
 }
 
-# Each clock's port registers, as {odb_iterm pin_name}
+# Keep the edge-triggered registers of one clock, as {iterm pin_name}
 proc zae_skew_sinks { clock registers } {
   set clocked {}
   foreach cell [all_registers -clock $clock -edge_triggered] {
@@ -90,15 +68,19 @@ proc zae_skew_sinks { clock registers } {
       continue
     }
     set inst [sta::sta_to_db_inst $cell]
-    if { $inst == "NULL" || [$inst findITerm CLK] == "NULL" } {
-      continue
+    if { [$inst findITerm CLK] == "NULL" } {
+      utl::error FLW 932 "Port register $name of $clock has no CLK pin."
     }
     lappend sinks [list [$inst findITerm CLK] $name/CLK]
+  }
+  if { [llength $sinks] == 0 } {
+    utl::error FLW 933 "No port register of $clock was found."
   }
   return $sinks
 }
 
-proc zae_skew_round { clock sinks round insert } {
+# Measure the port registers and buffer the early ones
+proc zae_skew_round { clock prefix sinks round insert } {
   estimate_parasitics -placement
   lassign [zae_skew_latencies $clock] latencies mean
   set mean [expr { $mean * 1e9 }]
@@ -126,6 +108,10 @@ proc zae_skew_round { clock sinks round insert } {
   utl::report [format "Port skew %s round %d: %d port registers, mean %.3f ns,\
     earliest %+.3f ns (%s), latest %+.3f ns (%s), %d more than %.2f ns early" \
     $clock $round [llength $sinks] $mean {*}$earliest {*}$latest $count $::zae_skew_margin]
+  if { [lindex $latest 0] > $::zae_skew_late_limit } {
+    utl::error FLW 934 [format "Port register %s of %s is %.3f ns late, which a delay can't mend." \
+      [lindex $latest 1] $clock [lindex $latest 0]]
+  }
   if { !$insert } {
     return $count
   }
@@ -134,30 +120,65 @@ proc zae_skew_round { clock sinks round insert } {
     set items {}
     foreach iterm $iterms {
       lassign [zae_center $iterm] x y
-      lappend items [list $iterm $x $y 0]
+      lappend items [list $iterm $x $y $::zae_register_input]
     }
-    lassign [zae_centroid $items] x y
-    set name zskew_${clock}_$::zae_skew_count
-    set cell [zae_cell $::zae_skew_master $name $x $y]
-    set new_net [zae_net $name]
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $new_net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $new_net
+    foreach group [zae_groups $items $::zae_skew_fanout $::zae_skew_load "" ""] {
+      lassign [zae_centroid $group] x y
+      set name zskew_${prefix}_$::zae_skew_count
+      set cell [zae_cell $::zae_skew_master $name $x $y]
+      set new_net [zae_net $name]
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $new_net
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      incr ::zae_skew_count
     }
-    incr ::zae_skew_count
+
+    # Count the nets left with no register of their own
+    # Such a net clocks only the new buffers, so the global router gives it
+    # the clock layers.
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && ![string match zskew_* [[$iterm getInst] getName]] } {
+        incr registers
+      }
+    }
+    if { $registers == 0 } {
+      incr ::zae_skew_emptied
+    }
   }
   return $count
 }
 
+# Buffer each clock's early port registers for up to three rounds
 set zae_skew_registers [zae_skew_port_registers]
-foreach clock {core_clk ch_clk} {
+foreach {clock prefix} {core_clk core ch_clk ch} {
   set sinks [zae_skew_sinks $clock $zae_skew_registers]
   for {set round 1} {$round <= 4} {incr round} {
-    if { [zae_skew_round $clock $sinks $round [expr { $round < 4 }]] == 0 } {
+    set count [zae_skew_round $clock $prefix $sinks $round [expr { $round < 4 }]]
+    if { $count == 0 } {
       break
     }
   }
+  if { $count > 0 } {
+    utl::error FLW 935 "$count port registers of $clock are still early after three rounds."
+  }
 }
-utl::report "Port skew: $::zae_skew_count clock buffers inserted"
+global_connect
+
+# Check the new buffers' transition
+estimate_parasitics -placement
+set zae_skew_worst 0.0
+foreach inst [$::zae_skew_block getInsts] {
+  if { [string match zskew_* [$inst getName]] } {
+    set slew [get_property [get_pins [$inst getName]/X] slew_max]
+    set zae_skew_worst [expr { max($zae_skew_worst, $slew) }]
+    if { $slew > $::zae_skew_slew_limit } {
+      utl::error FLW 936 [format "%s drives %.3f ns of transition." [$inst getName] $slew]
+    }
+  }
+}
+utl::report [format "Port skew: %d clock buffers, worst transition %.3f ns, %d nets left  with no register of their own" $::zae_skew_count $zae_skew_worst $::zae_skew_emptied]
