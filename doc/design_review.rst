@@ -264,3 +264,71 @@ who had no part in them. The rows C1 to C10 are its findings.
      - Open. The floorplan check's layers section and the layer report
        list every signal net with met5 wire.
      - run r5 (layers)
+
+Port skew step
+--------------
+
+The tree stage's clock delay on early port registers (``port_skew.tcl``) was
+read against the requirements, the plan, the constraints and the changed
+scripts by a reader who had no part in it, before its first full run. The
+rows P1 to P7 are its findings, against the step's first version.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - One ``clkbuf_2`` took every early register of a clock net. On r11's
+       placement one buffer drove seven registers at 0.263 ns of transition
+       at ss, over the 0.22 ns leaf limit and near 150 ps at tt, and
+       nothing after the tree stage repairs clock nets.
+     - critical
+     - Groups are cut to four registers and 15 fF, and the step stops the
+       flow if a new buffer passes 0.20 ns at ss (worst 0.148 ns on r11's
+       placement).
+     - the step's own check; run r12 (clocks)
+   * - P2
+     - The scan outputs were left out of the port cones, although the
+       chain ends drive them in the functional mode too.
+     - moderate
+     - Only the scan inputs are left out (569 and 1,195 port registers
+       against sign-off's 572 and 1,196; the rest was not traced).
+     - the step's log
+   * - P3
+     - The step never failed. Registers still early after the last round,
+       late port registers and registers without a clock pin went by with
+       a log line.
+     - moderate
+     - Each of these now stops the flow.
+     - the step's own checks
+   * - P4
+     - A net whose registers are all early keeps only the new buffers, so
+       the global router gives it the clock layers and it may take met5
+       wire outside the trunk names.
+     - moderate
+     - Open. The step counts such nets (three on r11's placement), and the
+       layer report lists any signal net with met5 wire.
+     - run r12 (layers)
+   * - P5
+     - The new cells were not joined to the supplies until the fill step.
+     - minor
+     - The step runs ``global_connect``.
+     - run r12 (lvs)
+   * - P6
+     - The step reads the latencies through the constraints helper's own
+       measure, which is not a documented command, and only at the slow
+       corner, while sign-off judges every corner.
+     - minor
+     - Open. The slow corner has the widest spread (r11: 0.510 ns at ss,
+       0.272 ns at tt, 0.169 ns at ff).
+     - run r12 (clocks)
+   * - P7
+     - The cell names did not follow the tree's (``core``, ``ch``).
+     - minor
+     - The cells are ``zskew_core_*`` and ``zskew_ch_*``.
+     - the step's log
