@@ -473,7 +473,8 @@ along the strip in quarters, each step a ``clkbuf_16`` or a pair of them:
      - at most 15 sinks and about 60 fF, on met1 to met4
 
 Every path from the pin to a register crosses the same six levels, so that
-the tree is balanced by construction. Fifteen drop columns hold equal shares
+the tree is balanced by construction (the early port registers below are the
+exception). Fifteen drop columns hold equal shares
 of the registers, and each column splits at the spine into a north and a south
 drop, about 30 drops in all, each split again where its estimated load would
 pass 190 fF (wire taken at 0.155 fF per um, the flow's figure for met4 and
@@ -502,6 +503,14 @@ The root, step and feed nets each span about a quarter of the strip, which
 alone is about 193 fF of wire at the 4980 um core, so their loads, which stand
 together, are cut by fanout only. Those three levels are where the 0.40 ns
 clock transition is tightest, since a ``clkbuf_16`` reaches it near 255 fF.
+
+The tree's own skew (about 1.0 ns at ss after routing in run r11) is more
+than the 0.5 ns that port registers may stand from their clock's mean arrival
+(the limit for a block with macros). Port registers that the tree stage's
+estimate puts more than 0.15 ns early therefore get a ``clkbuf_2`` below their
+leaf buffer or gate copy, at most four registers and 15 fF a buffer, and so
+cross a seventh level. Routed offsets came out 1.5 to 1.8 times the estimate
+in r11, which the 0.15 ns margin allows for.
 
 ``ch_clk`` has a short trunk of the same kind from its east pin: a root cell
 at the pin drives spine cells beside it, which drive the drops and the
