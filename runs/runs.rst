@@ -247,4 +247,4 @@ macro area over the core area).
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
 trunks", "Trunk probes t1 to t13", "r2: first routed block and whole sign-off
-run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", and "Project checks seen to fail".
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", and "Project checks seen to fail".
