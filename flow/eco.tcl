@@ -1461,9 +1461,29 @@ while { 1 } {
   }
   set previous $::zeco_antenna_left
   incr round
-  if { [catch { zeco_step "repair_antennas $round" { repair_antennas -diode_only } } repaired] } {
-    zeco_say "repair_antennas stopped: $repaired"
-    break
+
+  # Lift dont_touch from the held clock nets that break the rule
+  # A diode can't join a dont_touch net (ODB-0373), and in r12 a leaf net of
+  # three registers stopped the repair after it had placed the diodes of six
+  # other nets, which were then written out without wire to them.
+  set lifted {}
+  foreach name $::zeco_antenna_left {
+    set net [$::zeco_block findNet $name]
+    if { $net != "NULL" && [$net isDoNotTouch] } {
+      $net setDoNotTouch 0
+      lappend lifted $net
+    }
+  }
+  if { [llength $lifted] } {
+    zeco_say "dont_touch lifted for the repair from [llength $lifted] clock nets\
+      ([join [lmap net $lifted { $net getName }] { }])"
+  }
+  set failed [catch { zeco_step "repair_antennas $round" { repair_antennas -diode_only } } repaired]
+  foreach net $lifted {
+    $net setDoNotTouch 1
+  }
+  if { $failed } {
+    utl::error FLW 971 "repair_antennas stopped ($repaired), which may leave placed diodes without wire."
   }
   if { !$repaired } {
     break
