@@ -61,10 +61,27 @@ follow the detailed route, and 20 have met5 guides again. Those rounds call
 ``repair_antennas`` with jumpers allowed, and its incremental global route
 uses the same met1 to met5 range, so the nets it touches can return to met5.
 
+Second try (g2)
+---------------
+
+g2 repeated the detailed route from the same lowered database with the
+route stage's antenna rounds replaced by five diode-only rounds, each
+followed by the same lowering of any new met5 guide
+(``scripts/signal_guide_probe_route.tcl`` in place of the route stage's
+post-route hook) (21 guides of 19 nets
+after the first round, then 4, 1, 0 and 0). It also took 2 h on four
+threads and converged to 0 router violations, with 2 nets left over the
+antenna rule after the fifth round (the flow's rounds left 1). The layer
+check then found 34 signal nets with met5 wire. None of the 34 has a met5
+guide, and 32 carry diodes, so the router itself took met5 when it routed
+those nets again after the diodes were placed. Keeping them off would need
+the antenna rounds' detailed route to stop at met4, which the trunks, already
+routed by then, would allow; that was not tried.
+
 Not done
 --------
 
-The probe stopped after detailed routing. The repair stage, timing and
+Both probes stopped after detailed routing. The repair stage, timing and
 sign-off were not run on it, so it says nothing yet about slack or the
 final layer count. The lowered guides are not in the flow. A full run would
 need the same lowering after each antenna round of the route stage, and
