@@ -243,8 +243,21 @@ macro area over the core area).
      - 0 router violations, drc clean, lvs clean
      - 73,921 (sign-off's count), 19,766 diodes
      - 46.07%
+   * - r12
+     - ``make signoff`` from an empty build folder, at f338246 (port skew
+       step) to the views, whose read-back stopped make, then at 1178f25
+       (repair stage antenna fix) from the repair stage on, with
+       ``--record``: SIGNOFF PASS
+     - +0.304
+     - +0.124 (``scan_out[6]``)
+     - 0
+     - +0.055 (ff)
+     - 0
+     - 0 router violations, drc clean, lvs clean
+     - 73,816 (sign-off's count), 19,614 diodes
+     - 46.07%
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
 trunks", "Trunk probes t1 to t13", "r2: first routed block and whole sign-off
-run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", and "Project checks seen to fail".
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", "r12: clock delay on the early port registers", and "Project checks seen to fail".
