@@ -1272,6 +1272,46 @@ proc zeco_fence_trunks { } {
   puts "eco: [dict size $::zeco_fenced] clock trunk nets fenced by $count obstructions ($layers);\
     left to the router: [join $::zeco_unfenced { }]"
 }
+# Set the fenced nets' guides aside while signals route on met1 to met4, and
+# give them back with the net (zeco_release_trunk)
+set ::zeco_guides_aside {}
+set ::zeco_met5_reopened 0
+proc zeco_set_guides_aside { } {
+  dict for {name entry} $::zeco_fenced {
+    set net [lindex $entry 0]
+    set kept {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend kept [list [$guide getLayer] [$guide getViaLayer] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+      odb::dbGuide_destroy $guide
+    }
+    dict set ::zeco_guides_aside $name $kept
+  }
+}
+proc zeco_guides_back { net } {
+  set name [$net getName]
+  if { ![dict exists $::zeco_guides_aside $name] } {
+    return 0
+  }
+  set met5 0
+  foreach kept [dict get $::zeco_guides_aside $name] {
+    lassign $kept layer via_layer box congested to_term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested]
+    if { $to_term } {
+      $guide setIsConnectedToTerm 1
+    }
+    if { $jumper } {
+      $guide setIsJumper 1
+    }
+    if { [$layer getName] eq "met5" } {
+      set met5 1
+    }
+  }
+  dict unset ::zeco_guides_aside $name
+  return $met5
+}
 # Give a fenced net back its pins and wire (its dont_touch flags come back
 # with the last one, since a buffer sits on two trunk nets)
 proc zeco_release_trunk { name } {
@@ -1287,6 +1327,9 @@ proc zeco_release_trunk { name } {
     $iterm connect $net
   }
   $wire attach $net
+  if { [zeco_guides_back $net] } {
+    set ::zeco_met5_reopened 1
+  }
   dict set ::zeco_fenced $name [list $net NULL {} $held {} {}]
   return $bare
 }
@@ -1329,28 +1372,6 @@ proc zeco_unfence_trunks { } {
 # every other net back)
 set_routing_layers -signal met1-met4
 
-# Open met5 to signals where guides kept from the routed database use it
-# r6 was routed while the pre-route hook opened met5 to every net, and 477 of
-# its signal nets kept guides on met5; with signals held to met1 to met4 the
-# router stops on the first of them (DRT-0155). New guides stay off met5 by
-# the layer adjustment above, so only those old nets can take it again.
-set ::zeco_met5_nets 0
-foreach net [$::zeco_block getNets] {
-  if { [$net getSigType] in {POWER GROUND CLOCK} } {
-    continue
-  }
-  foreach guide [$net getGuides] {
-    if { [[$guide getLayer] getName] eq "met5" } {
-      incr ::zeco_met5_nets
-      break
-    }
-  }
-}
-if { $::zeco_met5_nets } {
-  set_routing_layers -signal met1-met5
-  zeco_say "$::zeco_met5_nets signal nets keep guides on met5 from the routed database:\
-    signals route on met1 to met5"
-}
 if { [zeco_env ZAE_ECO_TRUNKS fence] eq "fence" } {
   zeco_step "fence clock trunks" {
     zeco_fence_trunks
@@ -1359,6 +1380,64 @@ if { [zeco_env ZAE_ECO_TRUNKS fence] eq "fence" } {
   set ::zeco_fenced {}
   zeco_say "clock trunks left to the router (ZAE_ECO_TRUNKS=[zeco_env ZAE_ECO_TRUNKS fence])"
 }
+
+# Keep signal nets off met5 (ZAE_ECO_MET5: "lower", the default, or "keep")
+# With met5 open for the trunk guides, the route stage's router may put any
+# net on met5, and r12 ended with 322 signal nets with met5 wire against the
+# plan's met1 to met4. With the trunks fenced, no net in the router's view
+# needs met5: the met5 guides of every net outside the fence move to met3
+# (hooks/signal_guides.tcl; the clock ports' nets had one such guide each in
+# r12 and no met5 wire), each of those nets with met5 wire loses its wire so
+# that the routes below give it one on met1 to met4, and the fenced nets'
+# guides wait aside until they come back (the router checks every guide
+# against its layer range, DRT-0155). A trunk outside the fence (at a
+# violation of the input's routes) keeps its guides, and met5 is then left
+# open, as it is with "keep".
+source $::env(ZAE_FLOW_DIR)/hooks/signal_guides.tcl
+set ::zeco_met5_mode [zeco_env ZAE_ECO_MET5 lower]
+if { $::zeco_met5_mode ni {lower keep} } {
+  utl::error FLW 972 "ZAE_ECO_MET5 is $::zeco_met5_mode, not lower or keep."
+}
+set ::zeco_open_trunks {}
+foreach net $::zeco_clock_nets {
+  if { ([string match ztrunk_* [$net getName]] || [$net getNonDefaultRule] != "NULL")
+       && ![dict exists $::zeco_fenced [$net getName]] && [llength [$net getBTerms]] == 0 } {
+    foreach guide [$net getGuides] {
+      if { [[$guide getLayer] getName] eq "met5" } {
+        lappend ::zeco_open_trunks [$net getName]
+        break
+      }
+    }
+  }
+}
+if { $::zeco_met5_mode eq "lower" && ![llength $::zeco_open_trunks] } {
+  zeco_step "signal nets off met5" {
+    set ::zeco_rewired {}
+    set lower {}
+    foreach net [$::zeco_block getNets] {
+      if { [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+           || [dict exists $::zeco_fenced [$net getName]] } {
+        continue
+      }
+      lappend lower $net
+      if { [zae_met5_wire $net] } {
+        odb::dbWire_destroy [$net getWire]
+        lappend ::zeco_rewired [$net getName]
+      }
+    }
+    lassign [zae_lower_signal_guides $lower] moved_nets moved_guides
+    zeco_set_guides_aside
+  }
+  zeco_say "$moved_guides met5 guides of $moved_nets nets moved to met3;\
+    [llength $::zeco_rewired] nets with met5 wire to route again\
+    [expr { [llength $::zeco_rewired] ? "([join [lrange $::zeco_rewired 0 9] { }])" : "" }]"
+  set_routing_layers -signal met1-met4
+} else {
+  set_routing_layers -signal met1-met5
+  zeco_say "met5 left open to every net (ZAE_ECO_MET5=$::zeco_met5_mode;\
+    trunks with met5 guides outside the fence: [join $::zeco_open_trunks { }])"
+}
+
 set ::zeco_drt_args [concat [list -output_drc $::env(REPORTS_DIR)/${::zeco_stem}_drc.rpt] \
   [expr { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) \
   : {-droute_end_iter 64 -verbose 1} }]]
@@ -1405,6 +1484,10 @@ set ::zeco_released [zeco_release_at_markers $::env(REPORTS_DIR)/${::zeco_stem}_
 if { [llength $::zeco_released] } {
   zeco_say "[llength $::zeco_released] trunk nets at the route's violations go back to the router:\
     [join $::zeco_released { }]"
+  if { $::zeco_met5_reopened } {
+    set_routing_layers -signal met1-met5
+    zeco_say "met5 open again for the released trunks' guides"
+  }
   zeco_step "detailed_route released" {
     zeco_detailed_route
   }
@@ -1512,6 +1595,17 @@ proc zeco_drc_count { } {
   return $count
 }
 zeco_unfence_trunks
+if { [llength [dict keys $::zeco_guides_aside]] } {
+  utl::error FLW 973 "[llength [dict keys $::zeco_guides_aside]] fenced nets did not get their guides back."
+}
+set ::zeco_met5_left {}
+foreach net [zae_signal_nets $::zeco_block] {
+  if { [zae_met5_wire $net] } {
+    lappend ::zeco_met5_left [$net getName]
+  }
+}
+zeco_say "[llength $::zeco_met5_left] signal nets with met5 wire after the routes\
+  [expr { [llength $::zeco_met5_left] ? "([join [lrange $::zeco_met5_left 0 9] { }])" : "" }]"
 
 set ::zeco_drc [zeco_drc_count]
 zeco_say "detailed route leaves $::zeco_drc violations (${::zeco_stem}_drc.rpt)"

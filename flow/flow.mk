@@ -25,9 +25,9 @@ ORFS_PLACE_IN    = flow/hooks/global_place.tcl flow/hooks/dout1_buffers.tcl flow
 ORFS_CTS_IN      = flow/cts.tcl flow/hooks/trunk.tcl flow/hooks/net_repair.tcl flow/hooks/post_cts.tcl \
                    flow/hooks/port_skew.tcl
 ORFS_GRT_IN      = flow/hooks/global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/trunk_guides.tcl \
-                   flow/hooks/trunk_draw.tcl
+                   flow/hooks/trunk_draw.tcl flow/hooks/signal_guides.tcl
 ORFS_DRT_IN      = flow/hooks/detail_route.tcl flow/hooks/post_detail_route.tcl flow/hooks/trunk_regular.tcl
-ORFS_ECO_IN      = flow/eco.tcl
+ORFS_ECO_IN      = flow/eco.tcl flow/hooks/signal_guides.tcl
 ORFS_FINAL_IN    = flow/names.tcl
 
 # Stamp each stage's inputs by content

@@ -17,14 +17,17 @@ set ::zae_skew_count 0
 set ::zae_skew_emptied 0
 
 # Find the register cells on functional port paths, as {name cell}
-# Only scan_in is left out. scan_en and test_mode are held at 0 while the
-# cones are traced, as in sign-off's functional mode, where the scan inputs
-# and the test reset muxes carry no path; the chain ends still drive scan_out.
+# scan_en and test_mode are held at 0 while the cones are traced, as in
+# sign-off's functional mode, where the test reset muxes carry no path; the
+# chain ends still drive scan_out. The scan inputs stay in: sign-off counts
+# each chain's first register (scan_in to its SCD pin) among the port
+# registers in the functional mode too. Without them the step found 569 of
+# sign-off's 572 core_clk port registers, and r12's worst one,
+# u_completion/ring_rd_ptr[0], heads chain 4 and has no other port path.
 proc zae_skew_port_registers { } {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    if { ![string match scan_in* $name] && $name ni {scan_en test_mode} } {
+    if { [get_full_name $port] ni {scan_en test_mode} } {
       lappend inputs $port
     }
   }

@@ -1,0 +1,86 @@
+# Signal nets off met5
+#
+# The global router gives nets of the signal range met5 guides once the clock
+# range reaches met5 (484 nets on r11's tree-stage database, 380 on a repeat),
+# and the detailed router, whose one layer range must reach met5 for the trunk
+# guides, then puts those nets on met5. Probe g1 (record "Probe g1: signal
+# guides off met5") moved such guides to met3 after global routing and cut the
+# signal nets with met5 wire after detailed routing from 278 to 54, with the
+# route still converging to 0 violations.
+#
+# zae_lower_signal_guides moves every met5 guide of the nets that it is given
+# to met3, the horizontal layer below; a guide whose via reaches met4 keeps
+# met4 as its via layer. It returns the number of nets and of guides moved.
+# zae_met5_wire tells whether a net's wire has a segment or via on met5.
+# zae_signal_nets lists the nets that the plan keeps on met1 to met4, as
+# scripts/check_layers.py counts them: every net but the supplies, the clock
+# trunks (ztrunk_*) and the clock ports' nets, so leaf clock nets too.
+
+proc zae_signal_nets { block } {
+  set ports {}
+  foreach port {core_clk ch_clk} {
+    set bterm [$block findBTerm $port]
+    if { $bterm != "NULL" && [$bterm getNet] != "NULL" } {
+      dict set ports [[$bterm getNet] getName] 1
+    }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+         || [string match ztrunk_* [$net getName]] || [dict exists $ports [$net getName]] } {
+      continue
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc zae_lower_signal_guides { nets } {
+  set tech [ord::get_db_tech]
+  set met3 [$tech findLayer met3]
+  set met4 [$tech findLayer met4]
+  set moved_nets 0
+  set moved_guides 0
+  foreach net $nets {
+    set moved 0
+    foreach guide [$net getGuides] {
+      if { [[$guide getLayer] getName] ne "met5" } {
+        continue
+      }
+      set box [$guide getBox]
+      set via_layer [$guide getViaLayer]
+      set via_layer [expr { $via_layer != "NULL" && [$via_layer getName] eq "met4" ? $met4 : $met3 }]
+      set rect [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set lowered [odb::dbGuide_create $net $met3 $via_layer $rect [$guide isCongested]]
+      if { [$guide isConnectedToTerm] } {
+        $lowered setIsConnectedToTerm 1
+      }
+      odb::dbGuide_destroy $guide
+      incr moved_guides
+      set moved 1
+    }
+    incr moved_nets $moved
+  }
+  return [list $moved_nets $moved_guides]
+}
+
+proc zae_met5_wire { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return 0
+  }
+  set met5 [[ord::get_db_tech] findLayer met5]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == 12 } {
+      return 0
+    }
+    if { (($op == 0 || $op == 1) && [$decoder getLayer] == $met5)
+         || ($op == 7 && [[$decoder getTechVia] getTopLayer] == $met5)
+         || ($op == 6 && [[$decoder getVia] getTopLayer] == $met5) } {
+      return 1
+    }
+  }
+}
