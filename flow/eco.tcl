@@ -28,7 +28,11 @@
 #   ZAE_ECO_STOP          "report" ends after the first report, "repaired" after
 #                         the repair report, both without writing
 #   ZAE_ECO_CHECKPOINT    1 also writes <stem>_drt.odb after the first detailed route
+#                         (with the trunks still fenced and their guides set aside)
 #   ZAE_ECO_REROUTE_NETS  kept nets to route again, as the stage names them after DRT-1231
+#   ZAE_ECO_MET5          "lower" (default) routes again every net with met5 wire but the
+#                         trunks and the clock ports' nets, and routes on met1 to met4;
+#                         "keep" leaves met5 open to every net
 #   MAX_REPAIR_ANTENNAS_ITER_DRT  antenna rounds after detailed routing (5, as the flow)
 
 set ::zeco_script [file normalize [info script]]
@@ -425,7 +429,8 @@ zeco_step "remove fillers" {
 source_step_tcl PRE GLOBAL_ROUTE
 # Keep the nets routed again off met5: in a trial the incremental route put a
 # din0 net of ring_hi on met5 over the VDD strap at the SRAM's edge, which
-# detailed routing left as a short. No clock net is routed again.
+# detailed routing left as a short. No clock net is routed again for the
+# repair; leaf clock nets with met5 wire are, below, unless ZAE_ECO_MET5=keep.
 set_global_routing_layer_adjustment met5 1.0
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -1133,6 +1138,59 @@ zeco_step "destroy changed wires" {
   }
 }
 
+# Route the nets with met5 wire again with met5 closed
+# With met5 open for the trunk guides, the route stage's router may put any
+# net on met5 (r12: 322 signal nets with met5 wire, against the plan's met1 to
+# met4). Each such net but the trunks and the clock ports' nets loses its
+# wire, and one of its pins is connected again so that the incremental global
+# route gives it new guides, with met5 at no capacity (above). Leaf clock nets
+# are among them.
+source $::env(ZAE_FLOW_DIR)/hooks/signal_guides.tcl
+set ::zeco_met5_mode [zeco_env ZAE_ECO_MET5 lower]
+if { $::zeco_met5_mode ni {lower keep} } {
+  utl::error FLW 972 "ZAE_ECO_MET5 is $::zeco_met5_mode, not lower or keep."
+}
+proc zeco_is_trunk { net } {
+  return [expr { [string match ztrunk_* [$net getName]] || [$net getNonDefaultRule] != "NULL" }]
+}
+set ::zeco_rewired {}
+set ::zeco_rewired_clock {}
+if { $::zeco_met5_mode eq "lower" } {
+  zeco_step "nets off met5" {
+    foreach net [$::zeco_block getNets] {
+      if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [zeco_is_trunk $net]
+           || ![zae_met5_wire $net] } {
+        continue
+      }
+      set iterm [lindex [$net getITerms] 0]
+      if { $iterm eq "" } {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      set inst [$iterm getInst]
+      set held [lmap object [list $net $inst] { expr { [$object isDoNotTouch] ? $object : [continue] } }]
+      foreach object $held {
+        $object setDoNotTouch 0
+      }
+      $iterm disconnect
+      $iterm connect $net
+      foreach object $held {
+        $object setDoNotTouch 1
+      }
+      lappend ::zeco_rewired [$net getName]
+      if { [dict exists $::zeco_clock_names [$net getName]] } {
+        lappend ::zeco_rewired_clock [$net getName]
+      }
+    }
+  }
+  zeco_say "[llength $::zeco_rewired] nets with met5 wire to route again\
+    [expr { [llength $::zeco_rewired] ? "([join [lrange $::zeco_rewired 0 9] { }])" : "" }]"
+  if { [llength $::zeco_rewired_clock] } {
+    utl::warn FLW 974 "[llength $::zeco_rewired_clock] clock nets with met5 wire are routed again:\
+      [join [lrange $::zeco_rewired_clock 0 9] { }]"
+  }
+}
+
 zeco_step "global_route -end_incremental" {
   global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_${::zeco_stem}_incremental.rpt
@@ -1327,7 +1385,7 @@ proc zeco_release_trunk { name } {
     $iterm connect $net
   }
   $wire attach $net
-  if { [zeco_guides_back $net] } {
+  if { [zeco_guides_back $net] || [zae_met5_wire $net] } {
     set ::zeco_met5_reopened 1
   }
   dict set ::zeco_fenced $name [list $net NULL {} $held {} {}]
@@ -1381,61 +1439,59 @@ if { [zeco_env ZAE_ECO_TRUNKS fence] eq "fence" } {
   zeco_say "clock trunks left to the router (ZAE_ECO_TRUNKS=[zeco_env ZAE_ECO_TRUNKS fence])"
 }
 
-# Keep signal nets off met5 (ZAE_ECO_MET5: "lower", the default, or "keep")
-# With met5 open for the trunk guides, the route stage's router may put any
-# net on met5, and r12 ended with 322 signal nets with met5 wire against the
-# plan's met1 to met4. With the trunks fenced, no net in the router's view
-# needs met5: the met5 guides of every net outside the fence move to met3
-# (hooks/signal_guides.tcl; the clock ports' nets had one such guide each in
-# r12 and no met5 wire), each of those nets with met5 wire loses its wire so
-# that the routes below give it one on met1 to met4, and the fenced nets'
-# guides wait aside until they come back (the router checks every guide
-# against its layer range, DRT-0155). A trunk outside the fence (at a
-# violation of the input's routes) keeps its guides, and met5 is then left
-# open, as it is with "keep".
-source $::env(ZAE_FLOW_DIR)/hooks/signal_guides.tcl
-set ::zeco_met5_mode [zeco_env ZAE_ECO_MET5 lower]
-if { $::zeco_met5_mode ni {lower keep} } {
-  utl::error FLW 972 "ZAE_ECO_MET5 is $::zeco_met5_mode, not lower or keep."
-}
+# Close met5 to the router
+# With the trunks fenced, no net in the router's view needs met5. The router
+# checks every guide against its layer range (DRT-0155), so the fenced nets'
+# guides wait aside until they come back, and any met5 guide left on another
+# net (the clock ports' nets had one each in r12, and no met5 wire) moves to
+# met3. A trunk outside the fence (at a violation of the input's routes, or
+# with ZAE_ECO_TRUNKS=free) that has met5 wire or guides keeps met5 open, as
+# does ZAE_ECO_MET5=keep.
 set ::zeco_open_trunks {}
-foreach net $::zeco_clock_nets {
-  if { ([string match ztrunk_* [$net getName]] || [$net getNonDefaultRule] != "NULL")
-       && ![dict exists $::zeco_fenced [$net getName]] && [llength [$net getBTerms]] == 0 } {
-    foreach guide [$net getGuides] {
-      if { [[$guide getLayer] getName] eq "met5" } {
-        lappend ::zeco_open_trunks [$net getName]
-        break
-      }
+foreach net [$::zeco_block getNets] {
+  if { ![zeco_is_trunk $net] || [dict exists $::zeco_fenced [$net getName]] || [llength [$net getBTerms]] } {
+    continue
+  }
+  set met5 [zae_met5_wire $net]
+  foreach guide [$net getGuides] {
+    if { [[$guide getLayer] getName] eq "met5" } {
+      set met5 1
+      break
     }
+  }
+  if { $met5 } {
+    lappend ::zeco_open_trunks [$net getName]
   }
 }
-if { $::zeco_met5_mode eq "lower" && ![llength $::zeco_open_trunks] } {
-  zeco_step "signal nets off met5" {
-    set ::zeco_rewired {}
-    set lower {}
-    foreach net [$::zeco_block getNets] {
-      if { [$net isSpecial] || [$net getSigType] in {POWER GROUND}
-           || [dict exists $::zeco_fenced [$net getName]] } {
-        continue
-      }
-      lappend lower $net
-      if { [zae_met5_wire $net] } {
-        odb::dbWire_destroy [$net getWire]
-        lappend ::zeco_rewired [$net getName]
-      }
-    }
-    lassign [zae_lower_signal_guides $lower] moved_nets moved_guides
-    zeco_set_guides_aside
+foreach port {core_clk ch_clk} {
+  set bterm [$::zeco_block findBTerm $port]
+  if { $bterm != "NULL" && [$bterm getNet] != "NULL" && [zae_met5_wire [$bterm getNet]] } {
+    lappend ::zeco_open_trunks [[$bterm getNet] getName]
   }
-  zeco_say "$moved_guides met5 guides of $moved_nets nets moved to met3;\
-    [llength $::zeco_rewired] nets with met5 wire to route again\
-    [expr { [llength $::zeco_rewired] ? "([join [lrange $::zeco_rewired 0 9] { }])" : "" }]"
+}
+set ::zeco_met5_closed [expr { $::zeco_met5_mode eq "lower" && ![llength $::zeco_open_trunks] }]
+proc zeco_lower_open_guides { } {
+  set nets {}
+  foreach net [$::zeco_block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $::zeco_fenced [$net getName]]
+         || ([zeco_is_trunk $net] && ![llength [$net getBTerms]]) } {
+      continue
+    }
+    lappend nets $net
+  }
+  return [zae_lower_signal_guides $nets]
+}
+if { $::zeco_met5_closed } {
+  zeco_step "close met5" {
+    zeco_set_guides_aside
+    lassign [zeco_lower_open_guides] moved_nets moved_guides
+  }
+  zeco_say "$moved_guides met5 guides of $moved_nets nets moved to met3; signals route on met1 to met4"
   set_routing_layers -signal met1-met4
 } else {
   set_routing_layers -signal met1-met5
   zeco_say "met5 left open to every net (ZAE_ECO_MET5=$::zeco_met5_mode;\
-    trunks with met5 guides outside the fence: [join $::zeco_open_trunks { }])"
+    trunks with met5 outside the fence: [join $::zeco_open_trunks { }])"
 }
 
 set ::zeco_drt_args [concat [list -output_drc $::env(REPORTS_DIR)/${::zeco_stem}_drc.rpt] \
@@ -1448,6 +1504,13 @@ set ::zeco_drt_args [concat [list -output_drc $::env(REPORTS_DIR)/${::zeco_stem}
 # session had 8,462, and stalled near 5,700. So the stage stops, and the net
 # is given to the next run in ZAE_ECO_REROUTE_NETS.
 proc zeco_detailed_route { } {
+  # Lower met5 guides that an antenna round's global route gave while met5 is closed
+  if { $::zeco_met5_closed } {
+    lassign [zeco_lower_open_guides] moved_nets moved_guides
+    if { $moved_nets } {
+      zeco_say "$moved_guides new met5 guides of $moved_nets nets moved to met3"
+    }
+  }
   set code [catch { tee -variable ::zeco_route_text [list log_cmd detailed_route {*}$::zeco_drt_args] } \
     message options]
   if { $code && $message eq "DRT-1231"
@@ -1484,9 +1547,10 @@ set ::zeco_released [zeco_release_at_markers $::env(REPORTS_DIR)/${::zeco_stem}_
 if { [llength $::zeco_released] } {
   zeco_say "[llength $::zeco_released] trunk nets at the route's violations go back to the router:\
     [join $::zeco_released { }]"
-  if { $::zeco_met5_reopened } {
+  if { $::zeco_met5_reopened && $::zeco_met5_closed } {
+    set ::zeco_met5_closed 0
     set_routing_layers -signal met1-met5
-    zeco_say "met5 open again for the released trunks' guides"
+    zeco_say "met5 open again, for the rest of the stage, for the released trunks"
   }
   zeco_step "detailed_route released" {
     zeco_detailed_route
@@ -1629,7 +1693,8 @@ foreach inst $::zeco_touched_insts {
 }
 unset_dont_use $::zeco_clock_cells
 
-# Clock wires that detailed routing changed, although none was destroyed
+# Clock wires that detailed routing changed
+# Only leaf clock nets with met5 wire had their wires destroyed (FLW 974).
 set rerouted {}
 dict for {name signature} $::zeco_clock_wires {
   set net [$::zeco_block findNet $name]
