@@ -30,9 +30,9 @@
 #   ZAE_ECO_CHECKPOINT    1 also writes <stem>_drt.odb after the first detailed route
 #                         (with the trunks still fenced and their guides set aside)
 #   ZAE_ECO_REROUTE_NETS  kept nets to route again, as the stage names them after DRT-1231
-#   ZAE_ECO_MET5          "lower" (default) routes again every net with met5 wire but the
-#                         trunks and the clock ports' nets, and routes on met1 to met4;
-#                         "keep" leaves met5 open to every net
+#   ZAE_ECO_MET5          "keep" (default) leaves met5 open to every net; "lower" routes
+#                         again every net with met5 wire but the trunks and the clock
+#                         ports' nets, and routes on met1 to met4 (stalls, see below)
 #   MAX_REPAIR_ANTENNAS_ITER_DRT  antenna rounds after detailed routing (5, as the flow)
 
 set ::zeco_script [file normalize [info script]]
@@ -1138,15 +1138,19 @@ zeco_step "destroy changed wires" {
   }
 }
 
-# Route the nets with met5 wire again with met5 closed
+# Route the nets with met5 wire again with met5 closed (ZAE_ECO_MET5=lower)
 # With met5 open for the trunk guides, the route stage's router may put any
 # net on met5 (r12: 322 signal nets with met5 wire, against the plan's met1 to
 # met4). Each such net but the trunks and the clock ports' nets loses its
 # wire, and one of its pins is connected again so that the incremental global
 # route gives it new guides, with met5 at no capacity (above). Leaf clock nets
-# are among them.
+# are among them. It is off by default: in probe b2 and run r13 the first
+# route with met5 closed stalled near 740 violations, nearly all met1 and met2
+# shorts with the parity SRAMs. The likely cause, not traced net by net, is
+# met5 guides across the SRAMs moved to met3, where the macros block met1 to
+# met3.
 source $::env(ZAE_FLOW_DIR)/hooks/signal_guides.tcl
-set ::zeco_met5_mode [zeco_env ZAE_ECO_MET5 lower]
+set ::zeco_met5_mode [zeco_env ZAE_ECO_MET5 keep]
 if { $::zeco_met5_mode ni {lower keep} } {
   utl::error FLW 972 "ZAE_ECO_MET5 is $::zeco_met5_mode, not lower or keep."
 }
