@@ -1,9 +1,11 @@
 # Antenna repair after global routing
 
-# Repair with diodes only and a margin. Jumpers lift wire to the next layer up,
-# which put signal nets on met5 in run r1, and each later repair costs another
-# detailed route.
-repair_antennas -diode_only -iterations 5 -ratio_margin 30
+# Repair with diodes only and no margin. Jumpers lift wire to the next layer
+# up, which put signal nets on met5 in run r1. Five rounds at a 30% margin
+# placed 19,215 diodes in r12; three rounds without margin placed 7,633 in
+# probe b2, whose route stage and repair stage mended the rest with about
+# 900 more, and its layout passed sign-off with 8,557.
+repair_antennas -diode_only -iterations 3 -ratio_margin 0
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

@@ -1,12 +1,13 @@
 # Signal nets off met5
 #
 # The global router gives nets of the signal range met5 guides once the clock
-# range reaches met5 (484 nets on r11's tree-stage database, 380 on a repeat),
-# and the detailed router, whose one layer range must reach met5 for the trunk
-# guides, then puts those nets on met5. Probe g1 (record "Probe g1: signal
-# guides off met5") moved such guides to met3 after global routing and cut the
-# signal nets with met5 wire after detailed routing from 278 to 54, with the
-# route still converging to 0 violations.
+# range reaches met5 (380 nets right after global_route on r11's tree-stage
+# database, 484 in r11's 5_1_grt.odb), and the detailed router, whose one
+# layer range must reach met5 for the trunk guides, then puts such nets on
+# met5. Probe g1 moved the met5 guides of the nets not marked as clock nets to
+# met3 after global routing and cut the signal nets with met5 wire after
+# detailed routing from 278 to 54; run r13, with leaf clock nets lowered too,
+# left 44 after its route stage.
 #
 # zae_lower_signal_guides moves every met5 guide of the nets that it is given
 # to met3, the horizontal layer below; a guide whose via reaches met4 keeps
