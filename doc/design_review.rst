@@ -296,9 +296,10 @@ rows P1 to P7 are its findings, against the step's first version.
      - The scan outputs were left out of the port cones, although the
        chain ends drive them in the functional mode too.
      - moderate
-     - Only the scan inputs are left out (569 and 1,195 port registers
-       against sign-off's 572 and 1,196; the rest was not traced).
-     - the step's log
+     - The scan outputs are in. The scan inputs were left out too (569 and
+       1,195 port registers against sign-off's 572 and 1,196) until
+       08490fa, which keeps them, since sign-off counts the chain heads.
+     - run r13 (the step's log: 572 and 1,196)
    * - P3
      - The step never failed. Registers still early after the last round,
        late port registers and registers without a clock pin went by with
@@ -311,9 +312,11 @@ rows P1 to P7 are its findings, against the step's first version.
        the global router gives it the clock layers and it may take met5
        wire outside the trunk names.
      - moderate
-     - Open. The step counts such nets (three on r11's placement), and the
-       layer report lists any signal net with met5 wire.
-     - run r12 (layers)
+     - Open. The step counts such nets (three on r11's and r13's
+       placement). Since 08490fa their met5 guides, like every other
+       net's outside the trunks, move to met3 after global routing, and the
+       layer report lists any net with met5 wire.
+     - run r13 (layers)
    * - P5
      - The new cells were not joined to the supplies until the fill step.
      - minor
@@ -332,3 +335,93 @@ rows P1 to P7 are its findings, against the step's first version.
      - minor
      - The cells are ``zskew_core_*`` and ``zskew_ch_*``.
      - the step's log
+
+Signal nets off met5
+--------------------
+
+The first version of the met5 changes (08490fa: guide lowering after global
+routing, met5 closed in the repair stage, scan inputs in the port skew step)
+was read against the requirements, the plan and the changed scripts by a
+reader who had no part in it, before any run. Rows M1 to M9 are its findings.
+Nothing was run for the review. The repair stage's ``ZAE_ECO_MET5=lower``,
+which rows M1 to M5 concern, is off by default since 28efd7d, because its
+first route stalled (record "r13: met5 guides and chain heads").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - An antenna round's incremental global route gives new guides, which
+       a route with met5 closed refuses (DRT-0155).
+     - critical
+     - The met5 guides of nets outside the fence move to met3 before every
+       route while met5 is closed (bc6e88b).
+     - probe b2's first antenna round ("3 new met5 guides of 3 nets moved
+       to met3"); no run with met5 closed reached its end
+   * - M2
+     - A trunk outside the fence (at a violation of the input's routes,
+       with ``ZAE_ECO_TRUNKS=free``, or drawn without guides) could lose its
+       met5 wire and be routed on met1 to met4.
+     - critical
+     - Trunks are never routed again by this step, and one outside the
+       fence with met5 wire or guides, or a released one, keeps met5 open
+       (bc6e88b).
+     - not run: the paths need ``ZAE_TRUNK_DRAW=1``, ``ZAE_ECO_TRUNKS=free``
+       or a violation at a trunk
+   * - M3
+     - A met5 guide across an SRAM, moved to met3, lies in the macro's
+       met1 to met3 blockage.
+     - moderate
+     - Nets with met5 wire lose their wire before the incremental global
+       route ends, with a pin connected again (bc6e88b). The route with
+       met5 closed still stalled near 740 violations, nearly all shorts
+       with the parity SRAMs, so the step is off by default (28efd7d).
+       Open for the guide lowering after global routing, where the router
+       then takes met5 for such nets (44 in r13).
+     - probe b2, run r13
+   * - M4
+     - A lowered met5 guide's met4 partner keeps met5 as its via layer.
+     - minor
+     - Open. The detailed router does not read the via layer; the global
+       router rebuilds a via from it only for guides read back from the
+       database.
+     - none
+   * - M5
+     - Leaf clock nets with met5 wire are routed again after the tree stage
+       set the port registers' skew, and two comments said that no clock
+       net is routed again.
+     - moderate
+     - FLW 974 names such nets, and the comments say when it happens
+       (bc6e88b). Only with ``ZAE_ECO_MET5=lower``.
+     - the stage's log (none in b2)
+   * - M6
+     - A chain head given a ``zskew_*`` buffer captures later, so hold from
+       ``scan_in`` to its ``SCD`` pin loses the inserted delay.
+     - minor
+     - Left to hold repair and sign-off's hold check.
+     - run r13 (slack)
+   * - M7
+     - The notes put the whole gap between 569 and 572 port registers down
+       to chain heads without a count.
+     - minor
+     - The notes give the trace, and r13's tree stage counted 572 and 1,196,
+       as sign-off does.
+     - run r13 (tree stage log)
+   * - M8
+     - The flow notes differed from the code (order of the hook's steps, net
+       counts, the probe g1 figure, what was run).
+     - minor
+     - Corrected in bc6e88b and 28efd7d, and the header comment of
+       ``signal_guides.tcl`` after run r13.
+     - none
+   * - M9
+     - ``<stem>_drt.odb`` is written while the trunks' guides are set aside.
+     - minor
+     - The variable list says so.
+     - none

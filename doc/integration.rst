@@ -16,10 +16,11 @@ met3 spacing; the same commit gave SIGNOFF PASS from the kept build folder of
 run r8. The block is not signed off, and the plan's clock insertion, skew and
 trunk targets and its routing layer targets are missed (see What is open).
 The figures below come from r9 unless the text names another run.
-Main has moved on since: its run r12 (record "r12: clock delay on the early
-port registers") passes sign-off, with early port registers delayed in the
-tree stage, and its views were written and read back by the build, but this
-note does not yet describe them.
+Main has moved on since: its runs r12 and r13 (records "r12: clock delay on
+the early port registers" and "r13: met5 guides and chain heads") pass
+sign-off, with early port registers delayed in the tree stage, and their
+views were written and read back by the build, but this note does not yet
+describe them.
 
 Outline
 -------

@@ -256,8 +256,33 @@ macro area over the core area).
      - 0 router violations, drc clean, lvs clean
      - 73,816 (sign-off's count), 19,614 diodes
      - 46.07%
+   * - r13
+     - ``make signoff`` from an empty build folder, at bc6e88b (met5 guides
+       lowered, chain heads in the port skew step) into the repair stage,
+       stopped there, then at 28efd7d (met5 open in the repair stage) from
+       the repair stage on, with ``--record``: SIGNOFF PASS
+     - +0.079
+     - +0.104 (``scan_out[6]``)
+     - 0
+     - +0.053 (ff)
+     - 0
+     - 0 router violations, drc clean, lvs clean
+     - 73,807 (sign-off's count), 19,611 diodes
+     - 46.07%
+   * - b2
+     - probe from r12's tree stage at 6 threads: global-route antenna repair
+       in three rounds without margin, the route and repair stages of
+       28efd7d: SIGNOFF PASS
+     - +0.359
+     - +0.099 (``scan_out[6]``)
+     - 0
+     - +0.058 (ff)
+     - 0
+     - 0 router violations, drc clean, lvs clean
+     - 62,687 (sign-off's count), 8,557 diodes
+     - 46.07%
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
 trunks", "Trunk probes t1 to t13", "r2: first routed block and whole sign-off
-run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", "r12: clock delay on the early port registers", and "Project checks seen to fail".
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", "r12: clock delay on the early port registers", "r13: met5 guides and chain heads", "Probes c1, b2 and g3: diodes and met5 at global routing", and "Project checks seen to fail".
