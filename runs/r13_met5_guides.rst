@@ -131,7 +131,11 @@ Not done
 
 - No build of one commit from an empty folder reached sign-off.
 - The worst transition rose to 0.7312 ns at ``scan_out[7]``, 19 ps under the
-  limit. The cause was not looked at.
+  limit. Its port net runs 1,773 um from a ``buf_16`` to the west pin. In
+  r12 the repair stage's second round found that net over the limit in its
+  own timing and split it with two buffers (595 um left); in r13 no round
+  found it over, since the stage buffers only port nets that its timing
+  puts over the limit itself, with no margin.
 - The clock and trunk targets are missed by about as much as in r12, and
   four leaf clock pins now pass 0.22 ns at ss. Their cause was not looked
   at.
