@@ -1,8 +1,8 @@
 Probes c1, b2 and g3: diodes and met5 at global routing
 ========================================================
 
-The three probes ran beside run r13 on scratch build folders. None is a
-build of a commit from an empty folder.
+The three probes ran beside and after run r13 on scratch build folders.
+None is a build of a commit from an empty folder.
 
 c1: nets over the antenna rule at global routing
 ------------------------------------------------
@@ -112,5 +112,45 @@ then gives the horizontal trunks their met5 guides, as in the flow::
 
 The route had no overflow on any layer (met1 36.5%, met2 24.4%, met3 30.5%,
 met4 9.4%), and its wire length was 6,871,951 um against r12's 6,785,618 um
-(1.3% more). Detailed routing of this global route, and what it does to the
-trunk report, were not known when this record was written.
+(1.3% more).
+
+g3 then ran on r13's tree-stage database at 8 threads, with the flow of
+28efd7d and only the clock range changed, through global routing (16,454
+diodes in the five rounds at 30%), the route stage (1 h 0 min, converging to
+0 violations, 1 net left over the antenna rule) and the repair stage's first
+round (setup -0.232 ns to +0.101 ns, 0 violations, 0 antenna nets). The
+project's clock check ran on that round's database with the round's own
+extraction (slow rules for ss; the tt figures are not used). On r13's first
+round the same measure gave r13's sign-off figures within 1 ps.
+
+.. list-table:: Clock range met4-met5 (r13) against met3-met4 (g3), after the first repair round
+   :header-rows: 1
+
+   * - Figure
+     - r13
+     - g3
+   * - Signal nets with met5 wire after the route stage
+     - 44
+     - 11
+   * - Signal nets with met5 wire after the first repair round
+     - 124
+     - 12
+   * - ``core_clk`` insertion and skew at ss
+     - 4.552 and 1.148 ns
+     - 4.395 and 0.973 ns
+   * - Trunk pins over 0.40 ns at ss
+     - 410 (worst 0.641 ns)
+     - 409 (worst 0.635 ns)
+   * - Leaf clock pins over 0.22 ns at ss
+     - 4 (worst 0.226 ns)
+     - 0 (worst 0.214 ns)
+   * - Trunk report problems
+     - 10,423
+     - 8,934
+   * - Trunk shapes fenced on met5 in the repair stage
+     - 1,226
+     - 375
+
+The trunk nets hold less met5 (375 fenced met5 shapes against 1,226), yet
+the trunk report counts fewer problems; which pieces moved was not looked
+at. g3 did not run the later repair rounds, the views or sign-off.

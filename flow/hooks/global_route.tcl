@@ -1,9 +1,12 @@
 # Global routing set-up
 
-# Route signals on met1 to met4 and the clock trunks on met4 and met5
-# The router gives the clock range only to clock nets that clock no register
-# directly, so leaf nets stay on the signal layers.
-set_routing_layers -signal met1-met4 -clock met4-met5
+# Route every net on met1 to met4
+# Once the clock range reached met5, the router gave signal nets met5 guides
+# too (r13: 503 nets, 126 with met5 wire at the end). The horizontal trunks
+# get their met5 guides from trunk_guides.tcl in the post-route hook. Probe
+# g3 routed with this range: no overflow, 12 signal nets with met5 wire after
+# the first repair round, and insertion and skew 0.16 and 0.18 ns lower.
+set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Reserve room on the lower layers for the detailed router
 set_global_routing_layer_adjustment met1 0.45
