@@ -9,18 +9,19 @@ runs on two asynchronous clocks, ``core_clk`` at 80 MHz and ``ch_clk`` at
 power, clock, reset and test it, and read its hand-off views. The behaviour
 at the ports is specified in the interface specification.
 
-This note describes release 1.0, commit 8af2a9f (the README's record
-"Release 1.0"). Built from an empty folder (run r9), its sign-off gives
-SIGNOFF FAIL on setup (-0.032 ns at one endpoint), one transition and one
-met3 spacing; the same commit gave SIGNOFF PASS from the kept build folder of
-run r8. The block is not signed off, and the plan's clock insertion, skew and
-trunk targets and its routing layer targets are missed (see What is open).
-The figures below come from r9 unless the text names another run.
-Main has moved on since: its runs r12 and r13 (records "r12: clock delay on
-the early port registers" and "r13: met5 guides and chain heads") pass
-sign-off, with early port registers delayed in the tree stage, and their
-views were written and read back by the build, but this note does not yet
-describe them.
+This note describes main at commit b103d61, built as run r14 (record "r14:
+one build of one commit"). Run r14 is one ``make signoff`` of that commit
+from an empty build folder. Its sign-off gives SIGNOFF PASS with 29 checks
+passing, with setup +0.121 ns at ss, hold +0.083 ns at ff and clean routing,
+drc, lvs and antenna. It is the first build to reach SIGNOFF PASS in one
+``make signoff`` of one commit from an empty folder. Runs r12 and r13 passed
+in two parts of one build folder. The project's own checks still miss the
+plan's clock insertion, skew and trunk targets and its routing layer target,
+so ``make signoff`` ends with an error although sign-off passes (see What is
+open). No release has been made since release 1.0 (commit 8af2a9f, record
+"Release 1.0"), which stays as it was recorded, with SIGNOFF FAIL from an
+empty build folder (run r9). The figures below come from r14 unless the text
+names another run.
 
 Outline
 -------
@@ -171,11 +172,11 @@ and the chip, since their drops add.
      - Value
      - Basis
    * - Block power at ss
-     - 182.35 mW, about 114 mA per rail
-     - release sign-off, with 5 mW per 512x32 and 3 mW per 256x32 SRAM
+     - 181.9 mW, about 114 mA per rail
+     - sign-off of r14, with 5 mW per 512x32 and 3 mW per 256x32 SRAM
    * - Drop inside the block
-     - 1.11% (17.7 mV) on VDD, 1.09% (17.5 mV) on VSS
-     - release sign-off at 5000 um, every strap end held at the supply
+     - 1.10% (17.7 mV) on VDD, 1.09% (17.4 mV) on VSS
+     - sign-off of r14, every strap end held at the supply
    * - Share taken by the block
      - 1.2% (19.2 mV)
      - the expected drop with margin
@@ -220,7 +221,7 @@ therefore reach the block's clock pin earlier than the registers on your side
 of the interface by the block's mean insertion delay, and your timing must
 allow for the skew among the block's port registers.
 
-.. list-table:: Insertion delay and skew, release run r9
+.. list-table:: Insertion delay and skew, run r14
    :header-rows: 1
 
    * - Figure
@@ -228,32 +229,31 @@ allow for the skew among the block's port registers.
      - ``ch_clk``
      - Source
    * - Mean arrival at the port registers, ss
-     - 3.674 ns
-     - 1.448 ns
+     - 3.677 ns
+     - 1.442 ns
      - sign-off
    * - Mean arrival at the port registers, tt and ff
-     - 2.013 ns and 1.325 ns
-     - 0.794 ns and 0.535 ns
+     - 2.010 ns and 1.324 ns
+     - 0.791 ns and 0.533 ns
      - sign-off
    * - Latest arrival at a register or SRAM clock pin, ss
-     - 4.409 ns (target 4.0 ns)
-     - 1.754 ns
+     - 4.411 ns (target 4.0 ns)
+     - 1.759 ns
      - project clock check
    * - Skew over every register and SRAM clock pin, ss
      - 0.991 ns (target 0.6 ns)
-     - 0.430 ns
+     - 0.387 ns
      - project clock check
    * - Skew of the port registers about the mean, ss
-     - 0.473 ns (limit 0.5 ns)
-     - 0.208 ns (r8)
+     - 0.316 ns (limit 0.5 ns)
+     - 0.207 ns
      - sign-off
 
-The figures are those of r9's sign-off report and project clock check
-(record "Release 1.0"); the mean arrivals are the same to the picosecond in
-r8. All of them rest on the SRAMs' typical-only views and
-are estimates. Each Liberty view also carries the insertion of its corner as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on both clock pins, for
-your clock tree tool.
+The figures are those of r14's sign-off report and project clock check
+(record "r14: one build of one commit"). All of them rest on the SRAMs'
+typical-only views and are estimates. Each Liberty view also carries the
+insertion of its corner as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on both clock pins, for your clock tree tool.
 
 Resets
 ------
@@ -296,7 +296,7 @@ Scan chains
 Scan is full, with separate chains for each clock domain. Every chain port is
 on the west edge.
 
-.. list-table:: Chains of the release run r9 (the same as every run since r4)
+.. list-table:: Chains of run r14
    :header-rows: 1
 
    * - Chains
@@ -305,7 +305,7 @@ on the west edge.
      - Ports
    * - 0 to 5
      - ``core_clk``
-     - 2,574, 2,573, 2,574, 2,574, 2,573, 2,574
+     - 2,574, 2,574, 2,573, 2,574, 2,574, 2,574
      - ``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[5]``
    * - 6 and 7
      - ``ch_clk``
@@ -317,12 +317,14 @@ run both clocks at 40 ns (25 MHz). ``test_mode`` enables every clock gate
 through its test input and bypasses the reset synchronizers. The scan ports
 have the same budget as the other west ports (5.0 ns), counted on
 ``core_clk`` for chains 0 to 5 and on ``ch_clk`` for chains 6 and 7.
-``scan_en`` reaches about 16,900 scan flops and the test enables of about
-2,300 clock gate copies through a buffer tree, and no sign-off mode times
-its changes (the flow bounds them at 40 ns), so change
-it only with a full shift cycle before the next capture edge. In functional
-use tie ``scan_en`` and ``test_mode`` to 0. The order of every chain is
-written by the flow to ``scan_chains.txt`` in its reports folder.
+``scan_en`` reaches every scan flop (16,843 in r14) and the test enables of
+about 2,300 clock gate copies through a buffer tree, and no sign-off mode
+times its changes (the flow bounds them at 40 ns), so change it only with a
+full shift cycle before the next capture edge. In functional use tie
+``scan_en`` and ``test_mode`` to 0. The order of every chain is written by
+the flow to ``scan_chains.txt`` in its reports folder. In r14 the scan shift
+simulation of the final netlist passed on all eight chains, at the lengths in
+the table.
 
 Hand-off views
 --------------
@@ -372,11 +374,13 @@ the late cell derate raised by 4% at ss for aging (1.092), and 10% each way on
 the SRAMs' typical-only arcs, aged in the same way at ss (1.144). Hold is
 checked unaged.
 
-To time the block flat at a corner, read it as follows. With these views
-OpenSTA gave the block's sign-off setup and hold slack exactly at ss on the
-release run r9 (-0.032 ns and +0.244 ns; r8: +0.033 and +0.247 ns), and setup within 18 ps at tt and ff
-(3.252 against 3.235 ns, 4.312 against 4.294 ns), where sign-off picks its
-own reference pins; on run r4 it was within 2 ps there.
+To time the block flat at a corner, read it as follows. In the read-back of
+run r14, OpenSTA gave the block's sign-off setup and hold slack with these
+views exactly at ss (+0.121 ns and +0.252 ns), and the shift mode's as well
+(+2.733 ns and +0.252 ns). At tt and ff, where sign-off picks its own
+reference pins, setup came within 10 ps (3.056 against 3.049 ns, 4.184
+against 4.174 ns) and hold within 6 ps (0.154 against 0.148 ns, 0.083
+against 0.083 ns).
 
 .. code-block:: tcl
 
@@ -407,23 +411,24 @@ their transitions, so that your own driver delay is not counted twice. Note
 these limits of the models:
 
 - A clock to output arc gives the late time only. For hold at your side of
-  the outputs, the earliest time is lower (in the header: 4.120 ns for
-  ``core_clk`` and 2.077 ns for ``ch_clk`` at ss).
+  the outputs, the earliest time is lower (in the header: 4.147 ns for
+  ``core_clk`` and 2.052 ns for ``ch_clk`` at ss).
 - The arcs take no credit for the clock path shared inside the block, so
-  output setup is slightly pessimistic.
-- At ff, the worst input misses hold by 16 ps when no driver delay is added:
-  ``ch3_ack_tdata[22]``, an acknowledgment input of channel 3. The views'
-  read-back names the worst path of each port figure; it was run on the
-  views of run r9, the release run from an empty build folder. In run r4
-  the same inputs missed by 4 ps and passed by 0.080 ns with the SDC's
-  ``buf_2`` driver. Your driver and wire must add at least 16 ps there.
-  Flat timing with the SDC's drivers holds at +0.041 ns at ff.
+  output setup is pessimistic. At ss the model puts ``scan_out[6]`` at
+  -0.076 ns, where flat timing gives +0.133 ns. Use flat timing for that
+  output before you act on the model's figure.
+- At ff, the worst input misses hold by 9 ps in the model (8 ps flat) when
+  no driver delay is added. It is ``ch3_ack_tdata[24]``, an acknowledgment
+  input of channel 3, which the read-back of r14 names as the worst input
+  hold path at every corner. Your driver and wire must add at least 9 ps
+  there. With the SDC's ``buf_2`` drivers, sign-off holds that input at
+  +0.085 ns at ff.
 
 The read-back timed each model against the SDC's port budgets and compared it
 with flat timing of the routed block without input drivers. Each cell gives
 the model's slack first.
 
-.. list-table:: Worst port slack of the release run r9 (ns), model and flat
+.. list-table:: Worst port slack of run r14 (ns), model and flat
    :header-rows: 1
 
    * - Corner
@@ -432,20 +437,24 @@ the model's slack first.
      - Output setup
      - Output hold
    * - ss
-     - 0.482 and 0.483
-     - 0.068 and 0.068
-     - 0.925 and 1.428
-     - 0.936 and 0.751
+     - 0.278 and 0.278
+     - 0.071 and 0.071
+     - -0.076 and 0.133
+     - 0.921 and 0.732
    * - tt
-     - 3.279 and 3.279
-     - 0.027 and 0.027
-     - 3.925 and 4.124
-     - 0.436 and 0.354
+     - 3.132 and 3.132
+     - 0.027 and 0.028
+     - 2.960 and 3.049
+     - 0.438 and 0.353
    * - ff
-     - 4.324 and 4.324
-     - -0.016 and -0.016
-     - 4.847 and 4.907
-     - 0.27 and 0.213
+     - 4.243 and 4.244
+     - -0.009 and -0.008
+     - 4.118 and 4.174
+     - 0.270 and 0.212
+
+The worst input setup path is ``scan_in[7]`` and the worst output setup path
+``scan_out[6]`` at every corner, and the worst output hold path is
+``ch1_tdata[74]``.
 
 For the chip's sign-off, time the block flat with the netlist, SPEF, SDC and
 grade files, since that is how the block itself is signed off.
@@ -453,23 +462,47 @@ grade files, since that is how the block itself is signed off.
 What is open
 ------------
 
-The release run r9 fails sign-off on four items, each in ``signoff/pending``:
-setup -0.032 ns at ``u_mapper/stripe_end[2]``, one ``din0`` buffer input at
-0.7527 ns against 0.75 ns, and one met3 spacing (routing and drc) at
-(86.7, 513.1) um, near the west end. These targets of the plan, checked by
-the project's own scripts, are missed as well; the README lists the attempts
-made on each:
+Run r14 passes sign-off, and ``signoff/pending`` holds no sign-off item. The
+project's own checks miss five targets of the plan, so ``make signoff`` ends
+with an error. Each miss has one row in ``signoff/pending`` with a key that
+begins with ``own:``. Sign-off reads only the keys under its own name and
+ignores these rows. The attempts made on each target are listed under Known
+gaps in the Langen-ZAE overview.
 
-- ``core_clk`` insertion 4.409 ns and skew 0.991 ns at ss, against 4.0 ns
-  and 0.6 ns. Balance your tree against the port registers' mean arrival
-  above; the port skew itself meets sign-off's 0.5 ns.
-- 421 trunk pins over the 0.40 ns clock transition at ss (worst 0.616 ns),
-  the far drop inputs of the east spine; register clock pins meet 150 ps at
-  tt and 0.22 ns at ss.
-- Parts of the trunks run on met1 to met3 or at single width, and 312
-  signal nets have wire on met5. The abstract shows met5 as used inside the
-  block, so route no wire of yours over it.
-- The input hold at ff without a driver, above.
+.. list-table:: Targets missed in run r14, project checks
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - r14
+   * - ``core_clk`` insertion at ss, latest register or SRAM clock pin
+     - 4.0 ns
+     - 4.411 ns
+   * - ``core_clk`` skew at ss over every register and SRAM clock pin
+     - 0.6 ns
+     - 0.991 ns
+   * - Transition at the ``core_clk`` tree buffers, ss
+     - 0.40 ns
+     - 403 pins over, worst 0.619 ns at a trunk buffer
+   * - Trunks on met4 and met5 at double width (trunk report)
+     - no problems
+     - 8,832 problems, each a trunk piece on met1 to met3
+   * - Signal wire on met5
+     - none
+     - 10 signal nets
+
+Balance your tree against the port registers' mean arrival given under
+Clocks. The port skew itself (0.316 ns) meets sign-off's 0.5 ns. Every leaf
+clock pin meets 0.22 ns at ss (worst 0.214 ns) and 150 ps at tt (worst
+126 ps), and the utilization of 46.07% meets the plan's 45% within 2 points.
+The abstract shows met5 as used inside the block, so route no wire of yours
+over it.
+
+The block is not released. Release 1.0 is still the only release, and no
+release has been made from r14.
+
+The input hold of the models at ff without a driver and their output setup
+at ss, both under Reading the timing models, are open as well.
 
 The capture cycle of scan (``scan_en`` at 0 with ``test_mode`` at 1) is not a
 timed mode.

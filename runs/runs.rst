@@ -281,8 +281,31 @@ macro area over the core area).
      - 0 router violations, drc clean, lvs clean
      - 62,687 (sign-off's count), 8,557 diodes
      - 46.07%
+   * - r14
+     - ``make signoff`` from an empty build folder at b103d61 in one go (antenna
+       repair in three rounds without margin, clock range met3 to met4 at
+       global routing), with ``--record``: SIGNOFF PASS
+     - +0.121
+     - +0.133 (``scan_out[6]``)
+     - 0
+     - +0.083 (ff)
+     - 0
+     - 0 router violations, drc clean, lvs clean
+     - 60,832 (sign-off's count), 6,642 diodes
+     - 46.07%
+   * - h3
+     - probe from r14's tree stage at 6 threads through the route stage: one
+       met5 track for each horizontal trunk; not in the flow
+     - not timed
+     - not timed
+     -
+     - not judged
+     - 0
+     - 0 router violations
+     - route stage only
+     -
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
 trunks", "Trunk probes t1 to t13", "r2: first routed block and whole sign-off
-run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", "r12: clock delay on the early port registers", "r13: met5 guides and chain heads", "Probes c1, b2 and g3: diodes and met5 at global routing", and "Project checks seen to fail".
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", "r12: clock delay on the early port registers", "r13: met5 guides and chain heads", "Probes c1, b2 and g3: diodes and met5 at global routing", "r14: one build of one commit" (with probes h1 to h3), and "Project checks seen to fail".
