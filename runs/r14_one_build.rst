@@ -134,6 +134,21 @@ spine hops are each about 1,250 um long and carry 255 to 377 fF, so a single
 met3 and 136 um on met5, and ``ztrunk_core_me_1_net`` 1,236 um on met5, with
 nearly the same load per um.
 
+``scripts/latency_map_probe.tcl`` gives the late arrival at every register
+clock pin of ``core_clk`` at ss along the strip (SRAM pins left out)::
+
+    x (um)       pins   min    5%     median 95%    max (ns)
+       0- 500   1907  3.555  3.691  3.808  3.936  4.059
+    1000-1500    763  3.420  3.465  3.562  3.815  4.003
+    3500-4000    757  3.531  3.550  3.694  3.883  3.888
+    4500-5000   5954  3.765  3.923  4.128  4.316  4.411
+
+The earliest registers sit near the spine drivers at the quarter points and
+the latest at the far east end, and the east 500 um alone spreads over
+0.65 ns, so the skew comes from the drops and hops inside each quarter, not
+from one half of the tree against the other. A delay on one branch cannot
+take it to 0.6 ns.
+
 h2 (``scripts/trunk_layer_probe.tcl``) compares the guides and the routed
 wire of the 81 horizontal trunk nets in the route stage's database. Their
 guides hold 3.7 mm of met3 (via stacks to the pins) and 71.3 mm of met5, and
