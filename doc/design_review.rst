@@ -312,11 +312,12 @@ rows P1 to P7 are its findings, against the step's first version.
        the global router gives it the clock layers and it may take met5
        wire outside the trunk names.
      - moderate
-     - Open. The step counts such nets (three on r11's and r13's
-       placement). Since 08490fa their met5 guides, like every other
-       net's outside the trunks, move to met3 after global routing, and the
-       layer report lists any net with met5 wire.
-     - run r13 (layers)
+     - Closed by b103d61. The step still leaves three such nets (r14's
+       tree stage), but the global route's clock range is now met3 to met4,
+       so no clock net below the trunks gets a met5 guide. r14's layer
+       report lists 10 nets with met5 wire, all signal nets, none of them a
+       leaf or gate net.
+     - run r14 (layers)
    * - P5
      - The new cells were not joined to the supplies until the fill step.
      - minor
@@ -328,8 +329,9 @@ rows P1 to P7 are its findings, against the step's first version.
        corner, while sign-off judges every corner.
      - minor
      - Open. The slow corner has the widest spread (r11: 0.510 ns at ss,
-       0.272 ns at tt, 0.169 ns at ff).
-     - run r12 (clocks)
+       0.272 ns at tt, 0.169 ns at ff; r14 after the step: 0.316, 0.172
+       and 0.107 ns, each within sign-off's 0.5 ns).
+     - run r14 (clocks)
    * - P7
      - The cell names did not follow the tree's (``core``, ``ch``).
      - minor
