@@ -110,7 +110,12 @@ Results
 
 The views were written and read back. The project checks that fail are
 listed in ``signoff/pending`` as ``own:`` rows, with their causes and the
-attempts made on each.
+attempts made on each. Sign-off was run a second time on r14's build folder
+from a scratch clone of b103d61 that held the ``own:`` rows, to see that
+sign-off passes them by. Every group passed as before and no pending row was
+reported. The record group failed on ``cell_area_um2`` (949,498 um2 against
+982,277 um2), because that clone still held r13's ``runs/signoff.csv``;
+main holds r14's, which has the same figures as that run.
 
 Probes h1 to h3: the trunk hops and their layers
 ------------------------------------------------
