@@ -28,7 +28,7 @@
 #   ZAE_ECO_SLEW_LIMIT    data transition limit that the stage repairs to and counts against, in ns (0.70)
 #   ZAE_ECO_SLEW_MARGIN   percent below that limit that repair_design aims at (5)
 #   ZAE_ECO_CAP_MARGIN    percent below the capacitance limit (10)
-#   ZAE_ECO_SETUP_MARGIN  setup margin of repair_timing, in ns (0.05)
+#   ZAE_ECO_SETUP_MARGIN  setup margin of repair_timing, in ns (0.20)
 #   ZAE_ECO_CASE_ANALYSIS 1 holds scan_en and test_mode at 0 as sign-off does (1)
 #   ZAE_ECO_TIMING_WIRE   capacitance and resistance scales of the timing wire model (1.15 1.2)
 #   ZAE_ECO_TIMING_ROUNDS most rounds of setup repair (2)
@@ -58,7 +58,9 @@ proc zeco_env { name default } {
 set ::zeco_slew_limit [zeco_env ZAE_ECO_SLEW_LIMIT 0.70]
 set ::zeco_slew_margin [zeco_env ZAE_ECO_SLEW_MARGIN 5]
 set ::zeco_cap_margin [zeco_env ZAE_ECO_CAP_MARGIN 10]
-set ::zeco_setup_margin [zeco_env ZAE_ECO_SETUP_MARGIN 0.05]
+# Setup is repaired 0.2 ns past zero: in r18 each round's routed and extracted
+# result came out 0.09 to 0.17 ns below the repair's own estimate
+set ::zeco_setup_margin [zeco_env ZAE_ECO_SETUP_MARGIN 0.20]
 set ::zeco_hold_margin [zeco_env HOLD_SLACK_MARGIN 0.0]
 set ::zeco_stop [zeco_env ZAE_ECO_STOP ""]
 set ::zeco_start [clock seconds]
@@ -517,6 +519,30 @@ proc zeco_wire_scale { scale { res_scale 1.0 } } {
     [expr { [est::wire_signal_capacitance $::zeco_scene] * 1e9 }]]
 }
 
+# Repair setup, and once more without rebuffering if the resizer stops on
+# RSZ-0074
+# The resizer rebuffers a net along its global route, which it takes from the
+# guides stored with the routed database (est::set_parasitics_src placement
+# just before repair_timing did not change that in a trial on r18's second
+# round output). A route that no longer reaches a pin stops it with RSZ-0074:
+# r18's third round on u_alloc/_0534_ (found route to 1 pins, expected 2).
+# The round is then repeated with the moves that build no such tree: sizing,
+# pin swaps and load splitting.
+proc zeco_repair_setup { args } {
+  if { ![catch { log_cmd repair_timing {*}$args } message options] } {
+    return
+  }
+  if { ![string match "*RSZ-0074*" $message] } {
+    return -options $options $message
+  }
+  set index [lsearch $args -sequence]
+  if { $index >= 0 } {
+    set args [lreplace $args $index [expr { $index + 1 }]]
+  }
+  utl::warn FLW 991 "repair_timing stopped on RSZ-0074; the round is repeated without BufferMove."
+  log_cmd repair_timing {*}$args -sequence "sizeup,swap,split"
+}
+
 # Time the changed nets with a model fitted to the routed wires
 # With every data net of r6's routed database estimated and the clock nets
 # extracted, 1.15 times the platform's capacitance and 1.2 times its
@@ -926,7 +952,7 @@ if { $::zeco_mode eq "skew" } {
       set args [list -setup -setup_margin $::zeco_setup_margin -skip_buffer_removal -skip_gate_cloning -verbose]
       append_env_var args SETUP_MOVE_SEQUENCE -sequence 1
       append_env_var args TNS_END_PERCENT -repair_tns 1
-      log_cmd repair_timing {*}$args
+      zeco_repair_setup {*}$args
       zeco_legalize timing$round
       zeco_resync timing$round
     }
