@@ -530,7 +530,7 @@ two runs only.
      - minor
      - The check takes gate ``CLK`` pins into the rule, and the stage
        stops on a master that is not a buffer (FLW-0984) (3f100cf).
-     - r17 and r18 (repair rounds, hold with the scan paths)0
+     - r17 and r18 (repair rounds, hold with the scan paths)
    * - K11
      - The flow notes and messages disagreed with the code in seven places.
      - minor

@@ -322,6 +322,39 @@ proc zskew_insert { name master } {
   return $cell
 }
 
+# Stop if a new cell overlaps any other cell
+# check_placement cannot serve: the routed input already fails its padding
+# check where antenna diodes sit against tie cells (r4, r6).
+proc zskew_check_overlaps { } {
+  set rows {}
+  foreach inst [$::zeco_block getInsts] {
+    if { [$inst getPlacementStatus] eq "NONE" || ![string match CORE* [[$inst getMaster] getType]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] [$inst getName]]
+  }
+  set overlaps {}
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    set previous {}
+    foreach cell $cells {
+      if { [llength $previous] && [lindex $cell 0] < [lindex $previous 1]
+           && ([string match zskew_* [lindex $cell 3]] || [string match zskew_* [lindex $previous 3]]) } {
+        lappend overlaps "[lindex $previous 3]/[lindex $cell 3]"
+      }
+      if { ![llength $previous] || [lindex $cell 1] > [lindex $previous 1] } {
+        set previous $cell
+      }
+    }
+  }
+  if { [llength $overlaps] } {
+    utl::error FLW 992 "[llength $overlaps] new cells overlap other cells after placement:\
+      [join [lrange $overlaps 0 9] { }]"
+  }
+  zeco_say "no new cell overlaps another"
+}
+
 # Take a leaf's outermost inserted cell out again
 proc zskew_remove { name } {
   set cell [lindex [dict get $::zskew_chains $name] end]
@@ -708,12 +741,18 @@ proc zskew_balance { } {
   }
 
   # Place the new cells with every other cell locked, and fit them where they landed
+  # A refit can swap a cell for a wider master in place, so the cells are
+  # legalized again after it: probe k1 fitted after its only legalization,
+  # and two wider cells then overlapped their own leaves, whose nets the
+  # router left without wire (FLW-0962)
   zeco_step "skew place" {
     zeco_legalize skew
     zskew_parasitics placed
     if { [zskew_fit_all placed $target] } {
+      zeco_legalize skew_refit
       zskew_parasitics replaced
     }
+    zskew_check_overlaps
     zskew_report placed
   }
 }
