@@ -29,6 +29,8 @@
 #   ZAE_ECO_SLEW_MARGIN   percent below that limit that repair_design aims at (5)
 #   ZAE_ECO_CAP_MARGIN    percent below the capacitance limit (10)
 #   ZAE_ECO_SETUP_MARGIN  setup margin of repair_timing, in ns (0.20)
+#   ZAE_ECO_ROUTE_ONLY    1: repair nothing, route again only what the input's
+#                         detailed route and check_drc name (the fourth round)
 #   ZAE_ECO_CASE_ANALYSIS 1 holds scan_en and test_mode at 0 as sign-off does (1)
 #   ZAE_ECO_TIMING_WIRE   capacitance and resistance scales of the timing wire model (1.15 1.2)
 #   ZAE_ECO_TIMING_ROUNDS most rounds of setup repair (2)
@@ -61,6 +63,9 @@ set ::zeco_cap_margin [zeco_env ZAE_ECO_CAP_MARGIN 10]
 # Setup is repaired 0.2 ns past zero: in r18 each round's routed and extracted
 # result came out 0.09 to 0.17 ns below the repair's own estimate
 set ::zeco_setup_margin [zeco_env ZAE_ECO_SETUP_MARGIN 0.20]
+# A round that repairs nothing and only routes again what the input's checks
+# name (the fourth round); with nothing named, its input passes on unchanged
+set ::zeco_route_only [zeco_env ZAE_ECO_ROUTE_ONLY 0]
 set ::zeco_hold_margin [zeco_env HOLD_SLACK_MARGIN 0.0]
 set ::zeco_stop [zeco_env ZAE_ECO_STOP ""]
 set ::zeco_start [clock seconds]
@@ -868,7 +873,7 @@ if { $::zeco_mode eq "skew" } {
     zeco_say "stopping after the placed report (ZAE_ECO_STOP=repaired)"
     exit
   }
-} else {
+} elseif { !$::zeco_route_only } {
 
   # Repair slew and capacitance
   zeco_step "repair_design 1" {
@@ -1145,6 +1150,11 @@ set ::zeco_input_markers [concat \
   [zeco_read_markers $::env(REPORTS_DIR)/${::zeco_in}_drc.rpt 0] \
   [zeco_read_markers $::env(REPORTS_DIR)/${::zeco_in}_check_drc.rpt 1]]
 zeco_say "[llength $::zeco_input_markers] violations left by the input's routes"
+if { $::zeco_route_only && ![llength $::zeco_input_markers] } {
+  zeco_say "nothing to route again, so $::zeco_in passes on unchanged"
+  zeco_pass_on
+  exit
+}
 
 zeco_step "destroy changed wires" {
   lassign [zeco_snapshot] cells_after pins_after

@@ -104,11 +104,11 @@ $(ORFS_RESULTS)/5_3_skew.odb: $(ORFS_RESULTS)/5_route.odb $(ORFS_STAMPS)/skew.sh
 
 # Repair of slew, capacitance and setup on the routed database, against
 # parasitics extracted from its wires, then placement of the changed cells and
-# incremental routing (flow/eco.tcl). It runs three times: the second round repairs
+# incremental routing (flow/eco.tcl). It runs four times: the second round repairs
 # against the first round's routed wires, since the first one's estimate for
 # the nets that it changed came out low (r7: 47 pins over the slew limit after
 # its route, 3 before).
-eco: $(ORFS_RESULTS)/5_6_eco.odb
+eco: $(ORFS_RESULTS)/5_7_eco.odb
 
 $(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_3_skew.odb $(ORFS_STAMPS)/eco.sha
 	ZAE_ECO_INPUT=5_3_skew ZAE_ECO_STEM=5_4_eco \
@@ -126,14 +126,25 @@ $(ORFS_RESULTS)/5_6_eco.odb: $(ORFS_RESULTS)/5_5_eco.odb $(ORFS_STAMPS)/eco.sha
 	ZAE_ECO_INPUT=5_5_eco ZAE_ECO_STEM=5_6_eco \
 	  $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco
 
+# A fourth round repairs nothing and routes again only the nets that the
+# third round's check pairs with a trunk, with those trunks given back to the
+# router. Its input passes on unchanged when the check names no pair. Routed
+# with r18's rounds and the 0.20 ns setup margin, the third round left one
+# met3 spacing between net34165 and the drop net ztrunk_core_d14s_104 (probe
+# f1), where the router, seeing the fenced trunk only as obstructions, had
+# reported none.
+$(ORFS_RESULTS)/5_7_eco.odb: $(ORFS_RESULTS)/5_6_eco.odb $(ORFS_STAMPS)/eco.sha
+	ZAE_ECO_ROUTE_ONLY=1 ZAE_ECO_INPUT=5_6_eco ZAE_ECO_STEM=5_7_eco \
+	  $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco
+
 final: $(ORFS_RESULTS)/6_final.odb
 
 # The repaired database stands in for the density fill step's, which only
 # copies its input since the flow's USE_FILL is 0, and gets its net names
 # mended before the final report
-$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_6_eco.odb $(ORFS_STAMPS)/final.sha
-	cp $(ORFS_RESULTS)/5_6_eco.odb $(ORFS_RESULTS)/6_1_fill.odb
-	cp $(ORFS_RESULTS)/5_6_eco.sdc $(ORFS_RESULTS)/6_1_fill.sdc
+$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_7_eco.odb $(ORFS_STAMPS)/final.sha
+	cp $(ORFS_RESULTS)/5_7_eco.odb $(ORFS_RESULTS)/6_1_fill.odb
+	cp $(ORFS_RESULTS)/5_7_eco.sdc $(ORFS_RESULTS)/6_1_fill.sdc
 	$(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/names.tcl RUN_LOG_NAME_STEM=6_1_names
 	$(ORFS_MAKE) do-6_final.sdc do-6_report elapsed
 
