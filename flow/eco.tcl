@@ -492,12 +492,8 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 }
 lassign [zeco_snapshot] ::zeco_cells_before ::zeco_pins_before
 
-# The skew stage gives its nets guides of its own instead (zskew_guides)
-if { $::zeco_mode eq "repair" } {
-  zeco_step "global_route -start_incremental" {
-    global_route -start_incremental
-  }
-}
+# The incremental global route starts after the repair (below), and the skew
+# stage gives its nets guides of its own instead (zskew_guides)
 
 # Unchanged nets keep their extracted parasitics, and the resizer estimates
 # the nets it changes from Steiner trees and set_wire_rc. The source
@@ -1259,10 +1255,79 @@ zeco_step "destroy changed wires" {
 # shorts with the parity SRAMs. The likely cause, not traced net by net, is
 # met5 guides across the SRAMs moved to met3, where the macros block met1 to
 # met3.
+# Start the incremental global route only now, and mark the changed nets
+# Started before the repair, its callbacks also marked every net that the
+# resizer changed and then took back, whose pins are as they were, so the
+# stage kept its wire; the route's update then takes such a wire and books it
+# off its grid, and in r17's and r19's first rounds (r18's passed with the
+# same code) that stopped on an assertion in removeWireUsage. Started here,
+# it updates the nets that the stage marks: each changed net has one of its
+# pins connected again.
+proc zeco_mark_net { net } {
+  set pin [lindex [$net getITerms] 0]
+  if { $pin eq "" } {
+    set pin [lindex [$net getBTerms] 0]
+  }
+  if { $pin eq "" } {
+    return 0
+  }
+  set held [lmap object [list $net [expr { [string match *ITerm* $pin] ? [$pin getInst] : $net }]] {
+    expr { [$object isDoNotTouch] ? $object : [continue] }
+  }]
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  $pin disconnect
+  $pin connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  return 1
+}
+if { $::zeco_mode eq "repair" } {
+  zeco_step "global_route -start_incremental" {
+    global_route -start_incremental
+    set marked 0
+    foreach name [dict keys $dirty] {
+      set net [$::zeco_block findNet $name]
+      if { $net != "NULL" } {
+        incr marked [zeco_mark_net $net]
+      }
+    }
+    zeco_say "$marked of [dict size $dirty] changed nets marked for the incremental global route"
+  }
+}
+
 source $::env(ZAE_FLOW_DIR)/hooks/signal_guides.tcl
 set ::zeco_met5_mode [zeco_env ZAE_ECO_MET5 keep]
 if { $::zeco_met5_mode ni {lower keep} } {
   utl::error FLW 972 "ZAE_ECO_MET5 is $::zeco_met5_mode, not lower or keep."
+}
+
+# Route the signal nets with met5 wire again, off met5
+# The plan keeps met5 for supplies and trunks, but the route stage's router
+# still finds met5 along the trunks' openings (2 nets in r18 and r19). Each
+# such net loses its wire and is marked, so that the global route gives it
+# guides on met1 to met4.
+set ::zeco_off_met5 {}
+if { $::zeco_mode eq "repair" && $::zeco_met5_mode eq "keep" } {
+  zeco_step "signal nets off met5" {
+    foreach net [$::zeco_block getNets] {
+      if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $::zeco_clock_names [$net getName]]
+           || ![zae_met5_wire $net] } {
+        continue
+      }
+      set iterm [lindex [$net getITerms] 0]
+      if { $iterm eq "" } {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      zeco_mark_net $net
+      lappend ::zeco_off_met5 [$net getName]
+    }
+  }
+  zeco_say "[llength $::zeco_off_met5] signal nets with met5 wire to route again off met5\
+    [expr { [llength $::zeco_off_met5] ? "([join [lrange $::zeco_off_met5 0 9] { }])" : "" }]"
 }
 proc zeco_is_trunk { net } {
   return [expr { [string match ztrunk_* [$net getName]] || [$net getNonDefaultRule] != "NULL" }]
@@ -1398,6 +1463,26 @@ proc zeco_touches_markers { net boxes markers } {
   }
   return 0
 }
+# The fourth round also gives the router the trunks that the earlier rounds'
+# checks paired with a net
+# The router sees a fenced trunk only as obstructions, and the checker then
+# finds met3 spacings to its vias that the router did not report. In probe
+# f2 the fourth round, with only ztrunk_core_d14s_104 given back, routed
+# net34165 again past ztrunk_core_d14n_61, fenced, and made the same spacing
+# there that the second round had made (the third round had given back
+# d14n_61 and made it at d14s_104). Giving back every trunk across the
+# marked net's guides instead (probe f3) freed 76 trunks, and the router left
+# three of them open.
+set ::zeco_fence_markers $::zeco_input_markers
+if { $::zeco_route_only } {
+  foreach file [lsort [glob -nocomplain $::env(REPORTS_DIR)/*_check_drc.rpt]] {
+    if { [file tail $file] ni [list ${::zeco_in}_check_drc.rpt ${::zeco_stem}_check_drc.rpt] } {
+      lappend ::zeco_fence_markers {*}[zeco_read_markers $file 1]
+    }
+  }
+  zeco_say "[llength $::zeco_fence_markers] marks of this and the earlier rounds' checks keep\
+    their trunks with the router"
+}
 proc zeco_fence_trunks { } {
   set ::zeco_fenced {}
   set ::zeco_unfenced {}
@@ -1416,7 +1501,7 @@ proc zeco_fence_trunks { } {
       continue
     }
     set boxes [zeco_wire_boxes $net]
-    if { [zeco_touches_markers $net $boxes $::zeco_input_markers] } {
+    if { [zeco_touches_markers $net $boxes $::zeco_fence_markers] } {
       lappend ::zeco_unfenced [$net getName]
       continue
     }

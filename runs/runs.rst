@@ -387,8 +387,31 @@ macro area over the core area).
      - 0 after each round
      - 60,061 at the tree stage
      -
+   * - f1
+     - r18 finished from its second round at 0f86c66 (RSZ-0074 retry,
+       setup margin 0.20 ns): third round setup +0.107 ns; SIGNOFF FAIL on
+       one met3 spacing (routing, drc) and the record
+     - +0.107 (own timing after the third round); sign-off slack passed
+     -
+     - 0.000
+     - +0.016 (own timing); sign-off passed
+     - 0
+     - 1 met3 spacing (sign-off)
+     -
+     - 46.21% (project check)
+   * - k2
+     - skew stage of e426fe0 on r18's routed database: skew 1.032 to
+       0.687 ns routed, 2,103 cells, no overlap, 0 violations
+     - -0.438 (own timing, before repair)
+     -
+     - -3.147
+     - +0.013 (own timing)
+     - 0
+     - 0 (router)
+     - 2,103 cells added
+     -
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
 trunks", "Trunk probes t1 to t13", "r2: first routed block and whole sign-off
-run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", "r12: clock delay on the early port registers", "r13: met5 guides and chain heads", "Probes c1, b2 and g3: diodes and met5 at global routing", "r14: one build of one commit" (with probes h1 to h3), "Probes i0 to i2: the inverter trunk at the tree stage", "Probes k0, k1 and d1, and run r16: skew stage and trunk rows", "r15 to r18: the inverter trunk in full builds", and "Project checks seen to fail".
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", "r12: clock delay on the early port registers", "r13: met5 guides and chain heads", "Probes c1, b2 and g3: diodes and met5 at global routing", "r14: one build of one commit" (with probes h1 to h3), "Probes i0 to i2: the inverter trunk at the tree stage", "Probes k0, k1 and d1, and run r16: skew stage and trunk rows", "r15 to r18: the inverter trunk in full builds", "Probes f1, f2 and k2: r18 finished, a fourth round, and the skew stage with its cells apart", and "Project checks seen to fail".
