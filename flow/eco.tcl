@@ -492,8 +492,12 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 }
 lassign [zeco_snapshot] ::zeco_cells_before ::zeco_pins_before
 
-# The incremental global route starts after the repair (below), and the skew
-# stage gives its nets guides of its own instead (zskew_guides)
+# The skew stage gives its nets guides of its own instead (zskew_guides)
+if { $::zeco_mode eq "repair" } {
+  zeco_step "global_route -start_incremental" {
+    global_route -start_incremental
+  }
+}
 
 # Unchanged nets keep their extracted parasitics, and the resizer estimates
 # the nets it changes from Steiner trees and set_wire_rc. The source
@@ -1244,25 +1248,7 @@ zeco_step "destroy changed wires" {
   }
 }
 
-# Route the nets with met5 wire again with met5 closed (ZAE_ECO_MET5=lower)
-# With met5 open for the trunk guides, the route stage's router may put any
-# net on met5 (r12: 322 signal nets with met5 wire, against the plan's met1 to
-# met4). Each such net but the trunks and the clock ports' nets loses its
-# wire, and one of its pins is connected again so that the incremental global
-# route gives it new guides, with met5 at no capacity (above). Leaf clock nets
-# are among them. It is off by default: in probe b2 and run r13 the first
-# route with met5 closed stalled near 740 violations, nearly all met1 and met2
-# shorts with the parity SRAMs. The likely cause, not traced net by net, is
-# met5 guides across the SRAMs moved to met3, where the macros block met1 to
-# met3.
-# Start the incremental global route only now, and mark the changed nets
-# Started before the repair, its callbacks also marked every net that the
-# resizer changed and then took back, whose pins are as they were, so the
-# stage kept its wire; the route's update then takes such a wire and books it
-# off its grid, and in r17's and r19's first rounds (r18's passed with the
-# same code) that stopped on an assertion in removeWireUsage. Started here,
-# it updates the nets that the stage marks: each changed net has one of its
-# pins connected again.
+# Mark a net for the incremental global route by connecting a pin again
 proc zeco_mark_net { net } {
   set pin [lindex [$net getITerms] 0]
   if { $pin eq "" } {
@@ -1284,20 +1270,61 @@ proc zeco_mark_net { net } {
   }
   return 1
 }
+
+# Take the wires that reach past the global route's grid
+# The incremental route's update takes the wire of every net that its
+# callbacks marked, also one whose change the resizer took back (its pins are
+# as they were, so the stage keeps its wire), and books each shape off its
+# grid. The grid's last column ends 4.4 um short of the east edge, so a port
+# net's wire to its pin there indexes past it: r17's and r19's first rounds
+# stopped on an assertion in GlobalRouter::removeWireUsage (r18's passed with
+# the same code), and r19's did again with the met5 signal nets routed again
+# (probe g1). r19's routed database has 786 such nets, all on ports (the
+# east ports' nets and ch_clk). Their wires go, and the detailed route routes
+# them again from their guides.
+# Starting the incremental route only after the repair instead left the
+# repair's new nets without guides (probe g2: FLW-0962, 414 nets unrouted).
 if { $::zeco_mode eq "repair" } {
-  zeco_step "global_route -start_incremental" {
-    global_route -start_incremental
-    set marked 0
-    foreach name [dict keys $dirty] {
-      set net [$::zeco_block findNet $name]
-      if { $net != "NULL" } {
-        incr marked [zeco_mark_net $net]
+  zeco_step "wires past the grid" {
+    set grid [$::zeco_block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set xlimit [expr { [lindex $xs end] + [lindex $xs end] - [lindex $xs end-1] }]
+    set ylimit [expr { [lindex $ys end] + [lindex $ys end] - [lindex $ys end-1] }]
+    set ::zeco_past_grid {}
+    foreach net [$::zeco_block getNets] {
+      if { [$net isSpecial] || [$net getWire] == "NULL" || ![llength [$net getBTerms]]
+           || [dict exists $::zeco_clock_names [$net getName]] } {
+        continue
+      }
+      set past 0
+      foreach {layer x1 y1 x2 y2} [zeco_wire_boxes $net] {
+        if { $x2 > $xlimit || $y2 > $ylimit } {
+          set past 1
+          break
+        }
+      }
+      if { $past } {
+        odb::dbWire_destroy [$net getWire]
+        lappend ::zeco_past_grid [$net getName]
       }
     }
-    zeco_say "$marked of [dict size $dirty] changed nets marked for the incremental global route"
   }
+  zeco_say "[llength $::zeco_past_grid] wires past the global route's grid ([expr { $xlimit / 1000.0 }],\
+    [expr { $ylimit / 1000.0 }] um) taken, to route again"
 }
 
+# Route the nets with met5 wire again with met5 closed (ZAE_ECO_MET5=lower)
+# With met5 open for the trunk guides, the route stage's router may put any
+# net on met5 (r12: 322 signal nets with met5 wire, against the plan's met1 to
+# met4). Each such net but the trunks and the clock ports' nets loses its
+# wire, and one of its pins is connected again so that the incremental global
+# route gives it new guides, with met5 at no capacity (above). Leaf clock nets
+# are among them. It is off by default: in probe b2 and run r13 the first
+# route with met5 closed stalled near 740 violations, nearly all met1 and met2
+# shorts with the parity SRAMs. The likely cause, not traced net by net, is
+# met5 guides across the SRAMs moved to met3, where the macros block met1 to
+# met3.
 source $::env(ZAE_FLOW_DIR)/hooks/signal_guides.tcl
 set ::zeco_met5_mode [zeco_env ZAE_ECO_MET5 keep]
 if { $::zeco_met5_mode ni {lower keep} } {
