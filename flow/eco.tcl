@@ -435,7 +435,8 @@ foreach net $::zeco_clock_nets {
         $inst setDoNotTouch 1
         lappend ::zeco_touched_insts $inst
       }
-    } elseif { ![[$inst getMaster] isBlock] } {
+    }
+    if { !$all_clock && ![[$inst getMaster] isBlock] } {
       dict set ::zeco_clock_masters [[$inst getMaster] getName] 1
     }
   }
@@ -1271,49 +1272,6 @@ proc zeco_mark_net { net } {
   return 1
 }
 
-# Take the wires that reach past the global route's grid
-# The incremental route's update takes the wire of every net that its
-# callbacks marked, also one whose change the resizer took back (its pins are
-# as they were, so the stage keeps its wire), and books each shape off its
-# grid. The grid's last column ends 4.4 um short of the east edge, so a port
-# net's wire to its pin there indexes past it: r17's and r19's first rounds
-# stopped on an assertion in GlobalRouter::removeWireUsage (r18's passed with
-# the same code), and r19's did again with the met5 signal nets routed again
-# (probe g1). r19's routed database has 786 such nets, all on ports (the
-# east ports' nets and ch_clk). Their wires go, and the detailed route routes
-# them again from their guides.
-# Starting the incremental route only after the repair instead left the
-# repair's new nets without guides (probe g2: FLW-0962, 414 nets unrouted).
-if { $::zeco_mode eq "repair" } {
-  zeco_step "wires past the grid" {
-    set grid [$::zeco_block getGCellGrid]
-    set xs [$grid getGridX]
-    set ys [$grid getGridY]
-    set xlimit [expr { [lindex $xs end] + [lindex $xs end] - [lindex $xs end-1] }]
-    set ylimit [expr { [lindex $ys end] + [lindex $ys end] - [lindex $ys end-1] }]
-    set ::zeco_past_grid {}
-    foreach net [$::zeco_block getNets] {
-      if { [$net isSpecial] || [$net getWire] == "NULL" || ![llength [$net getBTerms]]
-           || [dict exists $::zeco_clock_names [$net getName]] } {
-        continue
-      }
-      set past 0
-      foreach {layer x1 y1 x2 y2} [zeco_wire_boxes $net] {
-        if { $x2 > $xlimit || $y2 > $ylimit } {
-          set past 1
-          break
-        }
-      }
-      if { $past } {
-        odb::dbWire_destroy [$net getWire]
-        lappend ::zeco_past_grid [$net getName]
-      }
-    }
-  }
-  zeco_say "[llength $::zeco_past_grid] wires past the global route's grid ([expr { $xlimit / 1000.0 }],\
-    [expr { $ylimit / 1000.0 }] um) taken, to route again"
-}
-
 # Route the nets with met5 wire again with met5 closed (ZAE_ECO_MET5=lower)
 # With met5 open for the trunk guides, the route stage's router may put any
 # net on met5 (r12: 322 signal nets with met5 wire, against the plan's met1 to
@@ -1397,10 +1355,30 @@ if { $::zeco_met5_mode eq "lower" } {
   }
 }
 
+# Keep the clock nets' wires out of the incremental route's update
+# The update takes the wire of every net that its callbacks marked, books it
+# off its grid, which ends at met4, and destroys it. The callbacks also mark
+# nets that the repair did not change: in probe g4, 57 nets with wires, 17 of
+# them trunks, at the gate copies of u_stage1 (most likely through the access
+# points that placing the new cells sets on the cells beside them). A spine's
+# met5 wire stopped r17's and r19's first rounds there on an assertion in
+# GlobalRouter::removeWireUsage. The clock nets' wires are detached meanwhile.
 if { $::zeco_mode eq "repair" } {
   zeco_step "global_route -end_incremental" {
+    set detached {}
+    foreach net $::zeco_clock_nets {
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        $wire detach
+        lappend detached $net $wire
+      }
+    }
     global_route -end_incremental \
       -congestion_report_file $::env(REPORTS_DIR)/congestion_${::zeco_stem}_incremental.rpt
+    foreach {net wire} $detached {
+      $wire attach $net
+    }
+    zeco_say "[expr { [llength $detached] / 2 }] clock nets' wires kept out of the update"
   }
 } else {
   zeco_step "skew guides" {

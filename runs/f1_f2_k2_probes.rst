@@ -1,10 +1,11 @@
-Probes f1, f2 and k2: r18 finished, a fourth round, and the skew stage with its cells apart
-===========================================================================================
+Probes f1 to f3, g1 to g3 and k2: r18 finished, a fourth round, the global router's assertion, and the skew stage with its cells apart
+=====================================================================================================================================
 
-These probes ran beside the release builds r19 and r20 on copies of run r18's
-build folder (483e7e4 up to the route stage, eca3e2c after it; record "r15 to
+These probes ran beside the builds r19 to r21. The f and k probes ran on
+copies of run r18's build folder (483e7e4 up to the route stage, eca3e2c after it; record "r15 to
 r18: the inverter trunk in full builds"). Each ran in a clean clone of the
-commit that it names, with its own build folder.
+commit that it names, with its own build folder. The g probes ran r19's
+first repair round again on a copy of r19's ``5_3_skew.odb``.
 
 Probe f1: r18's third round again, and the rest of the build
 ------------------------------------------------------------
@@ -120,7 +121,7 @@ in a clone of efd753e with the changed ``flow/eco.tcl``.
       eco: 07:54:39 +17:09 check_drc marks: {Metal Spacing li1} 114 {Metal Spacing met4} 10 {Metal Spacing met5} 1 {NS Metal li1} 27
       eco:   detailed route violations 0, antenna nets 0, open nets 0, check_drc shorts 0
 
-  This is the rule of the fourth round from 5c0ffee on.
+  This is the rule of the fourth round from 64e3637 on.
 
 Probe k2: the skew stage with its cells legalized after the fit
 ---------------------------------------------------------------
@@ -159,3 +160,73 @@ check_drc found met4 4, met5 1 and li1 spacing marks, and no met3 mark. ``ch_clk
 three detailed routes. The stage stays off in the release builds r19 and
 r20, which had started before this result; it has not run inside a full
 build with its repair rounds after it.
+
+Probes g1 to g3: the global router's assertion in the first round
+-----------------------------------------------------------------
+
+Run r19 (0f86c66, eight threads) stopped in its first repair round with the
+assertion that r17's first round had hit twice::
+
+    eco: 414 cells added, 367 resized, 0 moved, 0 removed
+    eco: 1486 nets changed, 0 more from 5_3_skew_drc.rpt and 5_3_skew_check_drc.rpt (), 105 kept nets whose wire ends on a pin across a worker boundary, 1177 wires destroyed
+    eco: 07:30:46 +07:57 global_route -end_incremental ...
+    .../stl_vector.h:1149: ... Assertion '__n < this->size()' failed.
+     7# grt::GlobalRouter::removeWireUsage(odb::dbWire*) in /usr/local/bin/openroad.bin
+     8# grt::GlobalRouter::updateDirtyRoutes(bool) in /usr/local/bin/openroad.bin
+     9# grt::GlobalRouter::endIncremental(bool) in /usr/local/bin/openroad.bin
+
+The router's update takes the wire of each net that its callbacks marked
+(the published source of ``updateDirtyNets`` and ``removeRectUsage`` was
+read; the installed build's source was not) and books each shape off its
+grid by layer and tile. The stage destroys the wires of the nets whose pins
+changed, but the callbacks also mark nets whose changes the resizer took
+back, whose pins and wires stay. Three trials of r19's first round, eight
+and six threads:
+
+- g1 (8 threads): the two signal nets with met5 wire (``u_parity/net28352``,
+  ``net28784``) routed again off met5, since the global route ends at met4:
+  the same assertion at the same step.
+- g2 (64e3637, 8 threads): the incremental route started only after the
+  repair, each changed net marked by connecting a pin again. The step
+  passed, but the repair's 414 new nets got no guides, and the stage
+  stopped after its detailed route with ``[ERROR FLW-0962] The ECO leaves
+  414 nets unrouted``: a route started after the nets were made does not
+  know them.
+- The grid: its last column ends at x = 4995.6 um and the die at 5000 um,
+  and 786 nets of r19's routed database have wire past 4995.6 um, all on
+  ports (the east ports' nets and ``ch_clk``). A wire there gives a tile
+  index one past the grid. c4008cc starts the route before the repair
+  again and destroys those port nets' wires before the update, so that the
+  detailed route routes them again from their guides.
+- g3 (c4008cc, 6 threads): 785 port nets' wires taken before the update;
+  the same assertion at the same step. So the east edge is not its cause
+  either.
+- g4 (c4008cc, 4 threads, run under gdb with a breakpoint on
+  ``removeWireUsage`` that printed each wire's net): 57 nets with wires
+  reached the update, and the last before the assertion was the east spine
+  ``ztrunk_core_seo_13_net``. Among the 57 were 17 trunk nets (13 drops of
+  column 14 north, 3 of column 14 south, that spine), leaf nets
+  ``zleaf_core_g12_*`` behind gate copies, scan enable nets ``zse_1`` to
+  ``zse_3`` and ``u_stage1`` data nets: the pins of ``u_stage1``'s gate
+  copies. The stage held clock buffers with ``dont_touch`` but gate copies
+  only by ``dont_use`` on ``sdlclkp_4``, so the resizer could size a copy to
+  ``sdlclkp_2`` (its ``GATE`` pins are the worst setup endpoints) and take
+  it back; the callbacks then marked the copy's clock nets, and a spine's
+  met5 wire indexes past a global route that ends at met4. Guess 1: the
+  resizer sized gate copies and took the change back.
+- g5 (every cell that drives a clock net held with ``dont_touch``, 4
+  threads): the first ``repair_design`` stopped at once::
+
+      [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_alloc/g_zone\[15\].dynamic_gate/u_cell_zc4/GATE' is dont_touch. Cannot insert a buffer.
+      [ERROR RSZ-3006] Failed to insert buffer before loads for net u_alloc/dynamic_write\[15\]
+
+- g6 (every drive strength of each clocked cell's family with
+  ``dont_use`` instead, so that no gate copy can be sized, and without
+  c4008cc's port-wire step; under gdb): the same 57 nets reached the
+  update and the same assertion followed, so guess 1 was wrong. The callbacks
+  mark those nets for another reason; the installed build's callback list
+  has ``inDbITermPostSetAccessPoints`` besides connections, moves and master
+  swaps, and the likeliest trigger is the placement of the repair's new
+  cells beside them, which was not traced further.
+- g7 (the clock nets' wires detached while the route updates, and attached
+  again after it; 6 threads): PENDING
