@@ -1358,7 +1358,7 @@ if { $::zeco_met5_mode eq "lower" } {
 # Keep the clock nets' wires out of the incremental route's update
 # The update takes the wire of every net that its callbacks marked, books it
 # off its grid, which ends at met4, and destroys it. The callbacks also mark
-# nets that the repair did not change: in probe g4, 57 nets with wires, 17 of
+# nets that the repair did not change: in probe a4, 57 nets with wires, 17 of
 # them trunks, at the gate copies of u_stage1 (most likely through the access
 # points that placing the new cells sets on the cells beside them). A spine's
 # met5 wire stopped r17's and r19's first rounds there on an assertion in

@@ -1,10 +1,11 @@
-Probes f1 to f3, g1 to g3 and k2: r18 finished, a fourth round, the global router's assertion, and the skew stage with its cells apart
+Probes f1 to f3, a1 to a7 and k2: r18 finished, a fourth round, the global router's assertion, and the skew stage with its cells apart
 =====================================================================================================================================
 
 These probes ran beside the builds r19 to r21. The f and k probes ran on
 copies of run r18's build folder (483e7e4 up to the route stage, eca3e2c after it; record "r15 to
 r18: the inverter trunk in full builds"). Each ran in a clean clone of the
-commit that it names, with its own build folder. The g probes ran r19's
+commit that it names, with its own build folder. The a probes (named g1 to g7 in the commit messages of 64e3637 to
+8a6de06; g1 and g3 name older probes) ran r19's
 first repair round again on a copy of r19's ``5_3_skew.odb``.
 
 Probe f1: r18's third round again, and the rest of the build
@@ -161,7 +162,7 @@ three detailed routes. The stage stays off in the release builds r19 and
 r20, which had started before this result; it has not run inside a full
 build with its repair rounds after it.
 
-Probes g1 to g3: the global router's assertion in the first round
+Probes a1 to a7: the global router's assertion in the first round
 -----------------------------------------------------------------
 
 Run r19 (0f86c66, eight threads) stopped in its first repair round with the
@@ -183,10 +184,10 @@ changed, but the callbacks also mark nets whose changes the resizer took
 back, whose pins and wires stay. Three trials of r19's first round, eight
 and six threads:
 
-- g1 (8 threads): the two signal nets with met5 wire (``u_parity/net28352``,
+- a1 (8 threads): the two signal nets with met5 wire (``u_parity/net28352``,
   ``net28784``) routed again off met5, since the global route ends at met4:
   the same assertion at the same step.
-- g2 (64e3637, 8 threads): the incremental route started only after the
+- a2 (64e3637, 8 threads): the incremental route started only after the
   repair, each changed net marked by connecting a pin again. The step
   passed, but the repair's 414 new nets got no guides, and the stage
   stopped after its detailed route with ``[ERROR FLW-0962] The ECO leaves
@@ -198,10 +199,10 @@ and six threads:
   index one past the grid. c4008cc starts the route before the repair
   again and destroys those port nets' wires before the update, so that the
   detailed route routes them again from their guides.
-- g3 (c4008cc, 6 threads): 785 port nets' wires taken before the update;
+- a3 (c4008cc, 6 threads): 785 port nets' wires taken before the update;
   the same assertion at the same step. So the east edge is not its cause
   either.
-- g4 (c4008cc, 4 threads, run under gdb with a breakpoint on
+- a4 (c4008cc, 4 threads, run under gdb with a breakpoint on
   ``removeWireUsage`` that printed each wire's net): 57 nets with wires
   reached the update, and the last before the assertion was the east spine
   ``ztrunk_core_seo_13_net``. Among the 57 were 17 trunk nets (13 drops of
@@ -212,21 +213,21 @@ and six threads:
   only by ``dont_use`` on ``sdlclkp_4``, so the resizer could size a copy to
   ``sdlclkp_2`` (its ``GATE`` pins are the worst setup endpoints) and take
   it back; the callbacks then marked the copy's clock nets, and a spine's
-  met5 wire indexes past a global route that ends at met4. Guess 1: the
+  met5 wire indexes past a global route that ends at met4. The first guess: the
   resizer sized gate copies and took the change back.
-- g5 (every cell that drives a clock net held with ``dont_touch``, 4
+- a5 (every cell that drives a clock net held with ``dont_touch``, 4
   threads): the first ``repair_design`` stopped at once::
 
       [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_alloc/g_zone\[15\].dynamic_gate/u_cell_zc4/GATE' is dont_touch. Cannot insert a buffer.
       [ERROR RSZ-3006] Failed to insert buffer before loads for net u_alloc/dynamic_write\[15\]
 
-- g6 (every drive strength of each clocked cell's family with
+- a6 (every drive strength of each clocked cell's family with
   ``dont_use`` instead, so that no gate copy can be sized, and without
   c4008cc's port-wire step; under gdb): the same 57 nets reached the
-  update and the same assertion followed, so guess 1 was wrong. The callbacks
+  update and the same assertion followed, so the first guess was wrong. The callbacks
   mark those nets for another reason; the installed build's callback list
   has ``inDbITermPostSetAccessPoints`` besides connections, moves and master
   swaps, and the likeliest trigger is the placement of the repair's new
   cells beside them, which was not traced further.
-- g7 (the clock nets' wires detached while the route updates, and attached
+- a7 (the clock nets' wires detached while the route updates, and attached
   again after it; 6 threads): PENDING
