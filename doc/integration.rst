@@ -255,26 +255,28 @@ typical-only views and are estimates. Each Liberty view also carries the
 insertion of its corner as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on both clock pins, for your clock tree tool.
 
-The inverter trunk of the plan's clock section has not reached sign-off
-yet, so its figures come from the project's clock check on the route stage
-of run r18, with the repair stage's extraction of that database (record
-"r15 to r18: the inverter trunk in full builds"). Expect them to move by the
-repair rounds and the final extraction.
+With the inverter trunk of the plan's clock section, release 1.1's final
+database gives these figures in the project's clock check, with sign-off's
+extraction of each corner (record "Release 1.1"; the tree of release 1.1 is
+that of run r18). The views of release 1.1 carry them.
 
-.. list-table:: Insertion delay and skew after the route stage, run r18
+.. list-table:: Insertion delay and skew, release 1.1
    :header-rows: 1
 
    * - Figure
      - ``core_clk``
      - ``ch_clk``
    * - Latest arrival at a register or SRAM clock pin, ss
-     - 4.137 ns (target 4.0 ns)
-     - 1.653 ns
+     - 4.116 ns (target 4.0 ns)
+     - 1.651 ns
    * - Skew over every register and SRAM clock pin, ss
-     - 1.032 ns (target 0.6 ns)
-     - 0.309 ns
+     - 1.035 ns (target 0.6 ns)
+     - 0.307 ns
+   * - Latest arrival and skew, tt
+     - 2.257 ns and 0.545 ns
+     - 0.881 ns and 0.142 ns
    * - Latest arrival and skew, ff
-     - 1.527 ns and 0.355 ns
+     - 1.519 ns and 0.358 ns
      - 0.589 ns and 0.092 ns
 
 Resets

@@ -229,5 +229,19 @@ and six threads:
   has ``inDbITermPostSetAccessPoints`` besides connections, moves and master
   swaps, and the likeliest trigger is the placement of the repair's new
   cells beside them, which was not traced further.
-- a7 (the clock nets' wires detached while the route updates, and attached
-  again after it; 6 threads): PENDING
+- a7 (8a6de06's rule: the clock nets' wires detached while the route
+  updates and attached again after it; 6 threads, 09:02 to 09:38 up to
+  its check): the step passed and the round routed to the end::
+
+      eco: 09:12:09 +09:33 4461 clock nets' wires kept out of the update
+      eco: 09:12:09 +09:33 global_route -end_incremental done in 7 s
+      eco: 09:37:16 +34:40 0 nets break the antenna rule
+      eco: 09:37:20 +34:44 2 signal nets with met5 wire after the routes (u_parity/net28352 u_completion/net33871)
+      eco: 09:37:20 +34:44 detailed route leaves 0 violations (5_4_eco_drc.rpt)
+      eco: 09:37:38 +35:02 51 of 4461 clock nets have other wires than before (ch_clk core_clk zleaf_core_g11_77_net ...)
+
+  No net was left unrouted (FLW-0962 did not fire). The 51 clock nets with
+  other wires are leaf nets and the two clock ports' nets, which the
+  detailed router may move; r18's first round had 61. The two met5 signal
+  nets were routed again with new guides, and the router still put
+  ``u_parity/net28352`` and one new net on met5.

@@ -23,17 +23,17 @@ zae,bench_len64_off1_beats_per_kcycle,999
 zae,bench_len64_off2_beats_per_kcycle,999
 zae,bench_len64_off3_beats_per_kcycle,999
 zae,bench_one_zone_beats_per_kcycle,999
-zae,cell_area_um2,949498
+zae,cell_area_um2,964513
 zae,core_area_um2,7.50351e+06
 zae,die_area_um2,7.65e+06
 zae,die_aspect,3.26797
 zae,excepted_endpoints,5824
 zae,exceptions,20
-zae,hold_slack_ns,0.083051
+zae,hold_slack_ns,0.048936
 zae,max_delays_ns,16.764
 zae,period_ns,12.5
-zae,power_mw,181.894
-zae,setup_slack_ns,0.120547
+zae,power_mw,187.571
+zae,setup_slack_ns,0.106171
 zae,synth_cells,38341
-zae,timed_endpoints,87494
-zae,wire_length_um,5.63181e+06
+zae,timed_endpoints,88226
+zae,wire_length_um,5.73858e+06
