@@ -65,6 +65,10 @@ clock nets' wires are kept out of the incremental global route's update
 RSZ-0074 retry and the fourth round are in. A build of main from an empty
 folder (r21) was still running when this release was recorded.
 
+``signoff run signoff/zae.toml --release`` was not run: the issue asks for
+it only if nothing is open, and the five ``own:`` rows of
+``signoff/pending`` are open.
+
 Verdict
 -------
 
@@ -124,7 +128,7 @@ Slack at each corner and mode (sign-off's lines):
      - +3.106 ns
      - +4.225 ns
    * - output setup, ``func``
-     - +0.106 ns (``scan_out[6]``)
+     - +0.106 ns (``scan_out[6]``, in the ``ch_clk`` group)
      - +3.021 ns
      - +4.136 ns
    * - hold, ``func``

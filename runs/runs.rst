@@ -446,8 +446,21 @@ macro area over the core area).
      -
      -
      -
+   * - r22
+     - release 1.1: final stage, views, sign-off and project checks at
+       c4008cc on the database of r18, f1 and f3c; SIGNOFF PASS, project
+       checks miss insertion 4.116 ns, skew 1.035 ns, 45 tree pins, trunk
+       report 11,407, 3 met5 nets
+     - +0.128 (a ``config_gate`` copy's ``GATE``)
+     - +0.106 (``scan_out[6]``)
+     - 0.000
+     - +0.049 at ff
+     - 0
+     - 0 (sign-off routing and drc)
+     - 61,510 instances
+     - 46.21%
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
 trunks", "Trunk probes t1 to t13", "r2: first routed block and whole sign-off
-run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", "r12: clock delay on the early port registers", "r13: met5 guides and chain heads", "Probes c1, b2 and g3: diodes and met5 at global routing", "r14: one build of one commit" (with probes h1 to h3), "Probes i0 to i2: the inverter trunk at the tree stage", "Probes k0, k1 and d1, and run r16: skew stage and trunk rows", "r15 to r18: the inverter trunk in full builds", "Probes f1 to f3, a1 to a7 and k2: r18 finished, a fourth round, the global router's assertion, and the skew stage with its cells apart", and "Project checks seen to fail".
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", "r12: clock delay on the early port registers", "r13: met5 guides and chain heads", "Probes c1, b2 and g3: diodes and met5 at global routing", "r14: one build of one commit" (with probes h1 to h3), "Probes i0 to i2: the inverter trunk at the tree stage", "Probes k0, k1 and d1, and run r16: skew stage and trunk rows", "r15 to r18: the inverter trunk in full builds", "Probes f1 to f3, a1 to a7 and k2: r18 finished, a fourth round, the global router's assertion, and the skew stage with its cells apart", "Release 1.1" (r22), and "Project checks seen to fail".
