@@ -244,4 +244,8 @@ and six threads:
   other wires are leaf nets and the two clock ports' nets, which the
   detailed router may move; r18's first round had 61. The two met5 signal
   nets were routed again with new guides, and the router still put
-  ``u_parity/net28352`` and one new net on met5.
+  ``u_parity/net28352`` and one new net on met5. The round's summary (its
+  own extraction): setup -0.459 ns before, +0.120 ns repaired (estimate),
+  +0.020 ns after routing (r18's first round: -0.122 ns), hold +0.016 ns, 0
+  detailed-route violations, 0 antenna and 0 open nets; its check marked
+  met3 6, met4 10 and met5 1 spacings besides li1, for the later rounds.
