@@ -98,8 +98,10 @@ proc zeco_pass_on { } {
 # Leave the skew stage out unless ZAE_SKEW_STAGE is 1
 # Its runs (probe k1 on r15's routed database, and r17) left nets unrouted
 # after its detailed route (FLW-0962): in k1, two new cells overlapped their
-# own leaf buffers after legalization, so their pins touched and the router
-# gave those nets no wire. It is off until the cells are placed apart.
+# own leaf buffers after a refit widened them, so their pins touched and the
+# router gave those nets no wire. Since e426fe0 the cells are legalized again
+# after the refit, and probe k2 ran clean on r18's routed database; the stage
+# stays off until a full build has run it with the repair rounds after it.
 if { $::zeco_mode eq "skew" && [zeco_env ZAE_SKEW_STAGE 0] != 1 } {
   puts "eco: the skew stage is off (ZAE_SKEW_STAGE=0), so $::zeco_in passes on unchanged"
   zeco_pass_on
