@@ -274,5 +274,10 @@ Builds of this session that did not reach a final database
 - r21 (started at 64e3637 from an empty folder, 08:04, eight threads; its
   clone was moved to c4008cc during placement and to 8a6de06 and b504147
   during its route stage, each time before any stage that reads the
-  changed file): in its route stage when this record was written; its
-  result, if it comes in this session, is recorded in the run table.
+  changed file): in its route stage when this record was written. It then
+  ran all four repair rounds (own timing after each: setup +0.051, +0.088,
+  +0.095 ns, the last unchanged by the fourth round, which passed its input
+  on; hold +0.016 ns; 0 violations and no open net; RSZ-0074 repeated the
+  third round once without rebuffering), and its sign-off at b504147's
+  content gave: SIGNOFF PASS zae: 29 passed; not applicable: frozen, rebuilt, levels, faults, record (signoff run 11:48 to 12:30; setup +0.147 ns on core_clk and +0.094 ns at scan_out[6] at ss, hold +0.049 ns at ff, 187.6 mW). Its project checks had not finished when this
+  line was written. The run table has its row.

@@ -459,6 +459,20 @@ macro area over the core area).
      - 0 (sign-off routing and drc)
      - 61,510 instances
      - 46.21%
+   * - r21
+     - started at 64e3637 from an empty folder; the clone moved to c4008cc
+       during placement and to 8a6de06 and b504147 during the route stage,
+       each before any stage that reads the changed file. All four repair
+       rounds ran (the third repeated once on RSZ-0074, FLW-0991; the
+       fourth passed its input on). Sign-off: SIGNOFF PASS zae: 29 passed; not applicable: frozen, rebuilt, levels, faults, record (signoff run 11:48 to 12:30; setup +0.147 ns on core_clk and +0.094 ns at scan_out[6] at ss, hold +0.049 ns at ff, 187.6 mW)
+     - +0.147
+     -
+     -
+     - +0.049 at ff
+     - 0
+     - 0 (sign-off routing and drc)
+     -
+     -
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
