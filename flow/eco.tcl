@@ -19,6 +19,7 @@
 #
 # Optional settings (environment):
 #   ZAE_ECO_MODE          "repair" (default), or "skew" for the clock skew stage (flow/skew.tcl)
+#   ZAE_SKEW_STAGE        1 (default) runs the skew stage; 0 passes its input on
 #   ZAE_ECO_INPUT         stem of the input database (5_route)
 #   ZAE_ECO_STEM          stem of the stage's outputs, reports and logs (5_4_eco, or 5_3_skew)
 #   ZAE_ECO_TRUNKS        "fence" (default) or "free", which leaves the trunks to the router
@@ -30,7 +31,10 @@
 #   ZAE_ECO_CAP_MARGIN    percent below the capacitance limit (10)
 #   ZAE_ECO_SETUP_MARGIN  setup margin of repair_timing, in ns (0.20)
 #   ZAE_ECO_ROUTE_ONLY    1: repair nothing, route again only what the input's
-#                         detailed route and check_drc name (the fourth round)
+#                         detailed route and check_drc name and every signal net
+#                         with met5 wire, with met5 open only at the trunks' own
+#                         shapes; stop (FLW-0993) if a signal net keeps met5 wire
+#                         (the fourth round)
 #   ZAE_ECO_CASE_ANALYSIS 1 holds scan_en and test_mode at 0 as sign-off does (1)
 #   ZAE_ECO_TIMING_WIRE   capacitance and resistance scales of the timing wire model (1.15 1.2)
 #   ZAE_ECO_TIMING_ROUNDS most rounds of setup repair (2)
@@ -95,14 +99,15 @@ proc zeco_pass_on { } {
   }
 }
 
-# Leave the skew stage out unless ZAE_SKEW_STAGE is 1
+# Leave the skew stage out where ZAE_SKEW_STAGE is 0
 # Its runs (probe k1 on r15's routed database, and r17) left nets unrouted
 # after its detailed route (FLW-0962): in k1, two new cells overlapped their
 # own leaf buffers after a refit widened them, so their pins touched and the
 # router gave those nets no wire. Since e426fe0 the cells are legalized again
-# after the refit, and probe k2 ran clean on r18's routed database; the stage
-# stays off until a full build has run it with the repair rounds after it.
-if { $::zeco_mode eq "skew" && [zeco_env ZAE_SKEW_STAGE 0] != 1 } {
+# after the refit, and probe k2 ran clean on r18's routed database (skew 1.032
+# to 0.687 ns, 2,103 cells, no overlap, no open net), so the stage is on by
+# default (issue "Release 1.2", part 2).
+if { $::zeco_mode eq "skew" && [zeco_env ZAE_SKEW_STAGE 1] != 1 } {
   puts "eco: the skew stage is off (ZAE_SKEW_STAGE=0), so $::zeco_in passes on unchanged"
   zeco_pass_on
   exit
@@ -222,6 +227,12 @@ if { [info exists ::env(ZAE_ECO_SHIFT_DB)] } {
   puts [format "eco: shift setup %.3f ns (%d endpoints), hold %.3f ns (%d endpoints)" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
+  set figures {}
+  foreach corner $::env(CORNERS) {
+    lappend figures $corner [format %.3f [sta::time_sta_ui \
+      [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+  }
+  puts "eco: shift hold by corner: $figures"
   report_checks -path_delay min -group_path_count 3 -format end -digits 3
   exit
 }
@@ -235,16 +246,20 @@ proc zeco_shift_check { tag db } {
     $::zeco_script >& $log } message]
   unset ::env(ZAE_ECO_SHIFT_DB) ::env(ZAE_ECO_SHIFT_SPEF)
   set line ""
+  set corners ""
   set stream [open $log]
   while { [gets $stream text] >= 0 } {
     if { [string match "eco: shift setup *" $text] } {
       set line $text
+    } elseif { [string match "eco: shift hold by corner: *" $text] } {
+      set corners [string range $text 27 end]
     }
   }
   close $stream
-  if { $code || ![regexp {setup (\S+) ns .*hold (\S+) ns} $line -> setup hold] } {
+  if { $code || ![regexp {setup (\S+) ns .*hold (\S+) ns} $line -> setup hold] || $corners eq "" } {
     utl::error FLW 965 "The shift mode check failed, see $log: $message"
   }
+  puts "eco: $tag hold by corner, shift mode: $corners"
   dict set ::zeco_figures $tag shift_setup $setup
   dict set ::zeco_figures $tag shift_hold $hold
   puts "eco: $tag [string range $line 5 end] (from $log)"
@@ -274,6 +289,8 @@ proc zeco_check_drc { db report } {
     utl::error FLW 972 "The router's checker failed, see $log: $message"
   }
 }
+
+source $::env(ZAE_FLOW_DIR)/hooks/signal_guides.tcl
 
 # Load the design as load_design does, but without an SDC, so that the flow's
 # SDC is read once, after the tree, as in hooks/post_cts.tcl
@@ -329,6 +346,16 @@ proc zeco_violators { kind corner tag } {
   return $count
 }
 
+# Worst hold slack at each corner, as "slow 0.123 fast 0.045"
+proc zeco_hold_by_corner { } {
+  set figures {}
+  foreach corner $::zeco_corners {
+    lappend figures $corner [format %.3f [sta::time_sta_ui \
+      [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+  }
+  return $figures
+}
+
 # Report and keep the figures the stage is judged by
 proc zeco_report { tag } {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -350,6 +377,7 @@ proc zeco_report { tag } {
     }
     append line "\neco: $tag at $corner: [join $counts {, }]"
   }
+  append line "\neco: $tag hold by corner, functional mode: [zeco_hold_by_corner]"
   puts $line
   puts "eco: $tag worst transitions at slow, from report_check_types -max_slew -violators:"
   set stream [open $::env(REPORTS_DIR)/${::zeco_stem}_${tag}_max_slew_slow.rpt]
@@ -365,6 +393,7 @@ proc zeco_report { tag } {
   report_checks -path_delay min -group_path_count 3 -format end -digits 3
 }
 
+set ::zeco_insts_before [llength [$::zeco_block getInsts]]
 zeco_step "report before" {
   zeco_report before
   zeco_shift_check before $::env(RESULTS_DIR)/${::zeco_in}.odb
@@ -978,21 +1007,40 @@ if { $::zeco_mode eq "skew" } {
     zeco_say "stopping after the repair report (ZAE_ECO_STOP=repaired)"
     exit
   }
-  # Repair hold only where setup repair made it worse than the round's input
-  # Repairing every hold path below the margin (3f100cf) inserted 548 cells
-  # in r17's first round, whose incremental global route then stopped on an
-  # assertion in removeWireUsage, so the earlier rule is back.
+  # Repair hold below the margin in every round, with the scan paths timed too
+  # (design review K1). The skew stage delays early leaves, which takes hold
+  # from the paths into them, and the shortest of those are the scan shift
+  # paths (Q to SCD) that functional mode leaves out with scan_en held at 0.
+  # Hold does not depend on the period, so freeing scan_en times them as shift
+  # mode does. In r17 this rule put in 548 cells and the incremental global
+  # route then stopped on an assertion in removeWireUsage; since 8a6de06 the
+  # clock nets' wires are kept out of that update (probe a7).
   set ::zeco_hold_after_setup [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set ::zeco_hold_before [dict get $::zeco_figures before hold]
-  zeco_say [format "hold after setup repair %.3f ns (before %.3f ns, margin %.3f ns)" \
-    $::zeco_hold_after_setup $::zeco_hold_before $::zeco_hold_margin]
-  if { $::zeco_hold_after_setup < min($::zeco_hold_before, $::zeco_hold_margin) } {
+  set func_corners [zeco_hold_by_corner]
+  set scan_free [expr { [zeco_env ZAE_ECO_CASE_ANALYSIS 1] ? 1 : 0 }]
+  if { $scan_free } {
+    unset_case_analysis [get_ports scan_en]
+  }
+  set ::zeco_hold_scan [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  zeco_say [format "hold after setup repair %.3f ns, %.3f ns with the scan paths (before %.3f ns, margin %.3f ns)" \
+    $::zeco_hold_after_setup $::zeco_hold_scan $::zeco_hold_before $::zeco_hold_margin]
+  zeco_say "hold by corner before hold repair: functional mode $func_corners, scan paths timed [zeco_hold_by_corner]"
+  if { min($::zeco_hold_after_setup, $::zeco_hold_scan) < $::zeco_hold_margin } {
+    set cells [llength [$::zeco_block getInsts]]
     zeco_step "repair_timing -hold" {
       log_cmd repair_timing -hold -hold_margin $::zeco_hold_margin -setup_margin 0 -verbose
       zeco_legalize hold
       zeco_resync hold
     }
+    zeco_say [format "hold after hold repair %.3f ns with the scan paths, %d cells added" \
+      [sta::time_sta_ui [sta::worst_slack_cmd min]] [expr { [llength [$::zeco_block getInsts]] - $cells }]]
+    zeco_say "hold by corner after hold repair: scan paths timed [zeco_hold_by_corner]"
   }
+  if { $scan_free } {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  zeco_say "hold by corner after hold repair: functional mode [zeco_hold_by_corner]"
 }
 
 # Find kept wires that end on a pin across a worker boundary from its access
@@ -1153,7 +1201,21 @@ set ::zeco_input_markers [concat \
   [zeco_read_markers $::env(REPORTS_DIR)/${::zeco_in}_drc.rpt 0] \
   [zeco_read_markers $::env(REPORTS_DIR)/${::zeco_in}_check_drc.rpt 1]]
 zeco_say "[llength $::zeco_input_markers] violations left by the input's routes"
-if { $::zeco_route_only && ![llength $::zeco_input_markers] } {
+
+# The last round also routes again every net that the plan keeps on met1 to
+# met4 and that has met5 wire (leaf clock nets among them), see "met5 at the
+# trunks' own shapes" below
+set ::zeco_met5_input {}
+if { $::zeco_route_only } {
+  foreach net [zae_signal_nets $::zeco_block] {
+    if { [zae_met5_wire $net] } {
+      lappend ::zeco_met5_input $net
+    }
+  }
+  zeco_say "[llength $::zeco_met5_input] signal nets with met5 wire in the input\
+    [expr { [llength $::zeco_met5_input] ? "([join [lrange [lmap net $::zeco_met5_input { $net getName }] 0 9] { }])" : "" }]"
+}
+if { $::zeco_route_only && ![llength $::zeco_input_markers] && ![llength $::zeco_met5_input] } {
   zeco_say "nothing to route again, so $::zeco_in passes on unchanged"
   zeco_pass_on
   exit
@@ -1285,7 +1347,6 @@ proc zeco_mark_net { net } {
 # shorts with the parity SRAMs. The likely cause, not traced net by net, is
 # met5 guides across the SRAMs moved to met3, where the macros block met1 to
 # met3.
-source $::env(ZAE_FLOW_DIR)/hooks/signal_guides.tcl
 set ::zeco_met5_mode [zeco_env ZAE_ECO_MET5 keep]
 if { $::zeco_met5_mode ni {lower keep} } {
   utl::error FLW 972 "ZAE_ECO_MET5 is $::zeco_met5_mode, not lower or keep."
@@ -1297,7 +1358,20 @@ if { $::zeco_met5_mode ni {lower keep} } {
 # such net loses its wire and is marked, so that the global route gives it
 # guides on met1 to met4.
 set ::zeco_off_met5 {}
-if { $::zeco_mode eq "repair" && $::zeco_met5_mode eq "keep" } {
+if { $::zeco_route_only } {
+  zeco_step "signal nets off met5" {
+    foreach net $::zeco_met5_input {
+      if { [$net getWire] == "NULL" } {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      zeco_mark_net $net
+      lappend ::zeco_off_met5 [$net getName]
+    }
+  }
+  zeco_say "[llength $::zeco_off_met5] nets with met5 wire to route again with met5 closed but at\
+    the trunks' own shapes [expr { [llength $::zeco_off_met5] ? "([join [lrange $::zeco_off_met5 0 9] { }])" : "" }]"
+} elseif { $::zeco_mode eq "repair" && $::zeco_met5_mode eq "keep" } {
   zeco_step "signal nets off met5" {
     foreach net [$::zeco_block getNets] {
       if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $::zeco_clock_names [$net getName]]
@@ -1381,6 +1455,11 @@ if { $::zeco_mode eq "repair" } {
       $wire attach $net
     }
     zeco_say "[expr { [llength $detached] / 2 }] clock nets' wires kept out of the update"
+  }
+  if { [llength $::zeco_off_met5] } {
+    lassign [zae_lower_signal_guides [lmap name $::zeco_off_met5 { $::zeco_block findNet $name }]] \
+      moved_nets moved_guides
+    zeco_say "$moved_guides met5 guides of $moved_nets nets routed again off met5 moved to met3"
   }
 } else {
   zeco_step "skew guides" {
@@ -1707,8 +1786,40 @@ if { $::zeco_met5_closed } {
 }
 
 # Block met5 but the trunk tracks, as the route stage does
+# met5 at the trunks' own shapes: in the last round (ZAE_ECO_ROUTE_ONLY=1)
+# the trunks are final, so met5 stays open only at each trunk's and clock
+# port net's own met5 shapes, widened by the met5 spacing and 0.2 um, which
+# leaves no room for a signal wire beside them. The trunk guides' openings of
+# the earlier rounds are two routing rows high, and the router put 3 or 4
+# signal nets on met5 in them (release 1.1, r21).
 zeco_step "block met5" {
-  zae_block_met5 $::zeco_block
+  if { $::zeco_route_only } {
+    set met5 [$::zeco_tech findLayer met5]
+    set shapes {}
+    set nets 0
+    foreach net $::zeco_clock_nets {
+      if { ![zeco_is_trunk $net] && ![llength [$net getBTerms]] } {
+        continue
+      }
+      set boxes {}
+      if { [dict exists $::zeco_fenced [$net getName]] && [lindex [dict get $::zeco_fenced [$net getName]] 1] != "NULL" } {
+        set boxes [lindex [dict get $::zeco_fenced [$net getName]] 5]
+      } elseif { [$net getWire] != "NULL" } {
+        set boxes [zeco_wire_boxes $net]
+      }
+      set before [llength $shapes]
+      foreach {layer x1 y1 x2 y2} $boxes {
+        if { $layer == $met5 } {
+          lappend shapes [list $x1 $y1 $x2 $y2]
+        }
+      }
+      incr nets [expr { [llength $shapes] > $before }]
+    }
+    zeco_say "met5 open only at [llength $shapes] met5 shapes of $nets trunk and clock port nets"
+    zae_block_met5 $::zeco_block $shapes
+  } else {
+    zae_block_met5 $::zeco_block
+  }
 }
 
 set ::zeco_drt_args [concat [list -output_drc $::env(REPORTS_DIR)/${::zeco_stem}_drc.rpt] \
@@ -1890,6 +2001,11 @@ foreach net [zae_signal_nets $::zeco_block] {
 }
 zeco_say "[llength $::zeco_met5_left] signal nets with met5 wire after the routes\
   [expr { [llength $::zeco_met5_left] ? "([join [lrange $::zeco_met5_left 0 9] { }])" : "" }]"
+if { $::zeco_route_only && [llength $::zeco_met5_left] } {
+  write_db $::env(RESULTS_DIR)/${::zeco_stem}_met5.odb
+  utl::error FLW 993 "The last round leaves [llength $::zeco_met5_left] signal nets with met5 wire\
+    ([join [lrange $::zeco_met5_left 0 9] { }]); the database is in ${::zeco_stem}_met5.odb."
+}
 
 set ::zeco_drc [zeco_drc_count]
 zeco_say "detailed route leaves $::zeco_drc violations (${::zeco_stem}_drc.rpt)"
@@ -2059,6 +2175,7 @@ foreach tag [dict keys $::zeco_figures] {
 }
 puts "eco:   detailed route violations $::zeco_drc, antenna nets [llength $::zeco_antenna_left],\
   open nets [llength $::zeco_opens], check_drc shorts [llength $::zeco_check_shorts]"
+puts "eco:   instances [llength [$::zeco_block getInsts]] after the stage, $::zeco_insts_before before it"
 puts "eco: step times"
 foreach {name took} $::zeco_times {
   puts [format "eco:   %-32s %6d s" $name $took]

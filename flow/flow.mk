@@ -95,7 +95,7 @@ $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_1_grt.odb $(ORFS_STAMPS)/drt.sha
 # Clock skew balancing on the routed database: delay cells ahead of the early
 # leaves, placed and routed incrementally (flow/eco.tcl in its skew mode,
 # flow/skew.tcl). The repair rounds below then mend the setup that it moves.
-# The stage passes its input on unless ZAE_SKEW_STAGE=1 (flow/eco.tcl).
+# The stage runs by default; ZAE_SKEW_STAGE=0 passes its input on (flow/eco.tcl).
 skew: $(ORFS_RESULTS)/5_3_skew.odb
 
 $(ORFS_RESULTS)/5_3_skew.odb: $(ORFS_RESULTS)/5_route.odb $(ORFS_STAMPS)/skew.sha

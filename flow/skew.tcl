@@ -178,15 +178,15 @@ proc zskew_measure { port } {
   }
   set sorted [lsort -real -index 0 $latencies]
   return [dict create sinks [llength $latencies] latencies $sorted by_driver $by_driver \
-    earliest [lindex $sorted 0 0] latest [lindex $sorted end 0] latest_pin [lindex $sorted end 1] \
+    earliest [lindex $sorted 0 0] latest [lindex $sorted end 0] latest_pin [lindex $sorted end 1] earliest_pin [lindex $sorted 0 1] \
     tree_slew $tree_slew tree_over $tree_over sink_slew $sink_slew sink_over $sink_over]
 }
 
 # Print the figures of one clock and a histogram of its arrivals in 0.1 ns bins
 proc zskew_print { tag port figures } {
   dict with figures {
-    puts [format "skew: %-6s %-8s %5d sinks, insertion %.3f ns, earliest %.3f ns, skew %.3f ns (latest %s)" \
-      $tag $port $sinks $latest $earliest [expr { $latest - $earliest }] $latest_pin]
+    puts [format "skew: %-6s %-8s %5d sinks, insertion %.3f ns, earliest %.3f ns, skew %.3f ns (latest %s, earliest %s)" \
+      $tag $port $sinks $latest $earliest [expr { $latest - $earliest }] $latest_pin $earliest_pin]
     puts [format "skew: %-6s %-8s worst tree pin slew %.3f ns (%d over %.2f), worst sink slew %.3f ns (%d over %.2f)" \
       $tag $port $tree_slew $tree_over $::zskew_trunk_slew $sink_slew $sink_over $::zskew_leaf_slew]
     set bins {}

@@ -99,8 +99,13 @@ proc zae_met5_wire { net } {
 # which the router leaves alone under the obstructions. zae_unblock_met5
 # removes them again before the database is written, so no later stage and
 # no view sees them.
+#
+# Given a list of met5 boxes {x1 y1 x2 y2} (in database units), the openings
+# are those boxes widened by the met5 spacing (1.6 um) and 0.2 um on each
+# side instead, and neither tracks nor guides open met5 (the repair stage's
+# last round, at the trunks' own shapes).
 
-proc zae_block_met5 { block } {
+proc zae_block_met5 { block { shapes {} } } {
   set met5 [[ord::get_db_tech] findLayer met5]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr { round((1.6 + 1.6 + 0.2) * $dbu) }]
@@ -109,7 +114,16 @@ proc zae_block_met5 { block } {
   # Open one met5 pitch past each end, so that the end via needs no met4 jog
   set pitch [expr { round(3.4 * $dbu) }]
   set openings {}
-  foreach net [$block getNets] {
+  set guide_nets 0
+  if { [llength $shapes] } {
+    set space [expr { round((1.6 + 0.2) * $dbu) }]
+    foreach box $shapes {
+      lassign $box x1 y1 x2 y2
+      lappend openings [list [expr { max($x1 - $space, [$die xMin]) }] [expr { $y1 - $space }] \
+        [expr { min($x2 + $space, [$die xMax]) }] [expr { $y2 + $space }]]
+    }
+  }
+  foreach net [expr { [llength $shapes] ? {} : [$block getNets] }] {
     set property [odb::dbStringProperty_find $net zae_met5_track]
     if { $property == "NULL" } {
       continue
@@ -120,8 +134,7 @@ proc zae_block_met5 { block } {
   }
 
   # Open the met5 guides of the trunk nets without a track
-  set guide_nets 0
-  foreach net [$block getNets] {
+  foreach net [expr { [llength $shapes] ? {} : [$block getNets] }] {
     set name [$net getName]
     if { ![string match ztrunk_* $name] || [odb::dbStringProperty_find $net zae_met5_track] != "NULL" } {
       continue
@@ -183,7 +196,8 @@ proc zae_block_met5 { block } {
     }
   }
   puts "zae_block_met5: met5 blocked by [llength $::zae_met5_blockages] obstructions,\
-    open along [llength $openings] trunk tracks and guides, the guides of $guide_nets trunk nets"
+    open along [llength $openings] [expr { [llength $shapes] ? "trunk shapes" : "trunk tracks and guides" }],\
+    the guides of $guide_nets trunk nets"
   return [llength $openings]
 }
 
