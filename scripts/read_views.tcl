@@ -229,8 +229,10 @@ switch -- $item {
 
     # Time the model against the port budgets of zae_func.sdc
     # The model starts at the clock pins, so each budget is moved by the
-    # arrival at the register pin from which zae_func.sdc counts it: late
-    # for input setup and output hold, early for input hold and output setup.
+    # arrival at the register pin from which zae_func.sdc counts it. OpenSTA
+    # takes that arrival on the side of the check, for an output as for an
+    # input, so setup budgets move by the late arrival and hold budgets by
+    # the early one.
     foreach clock {core_clk ch_clk} {
       if {![regexp "$clock early (\\S+) late (\\S+) ns" $header -> early($clock) late($clock)]} {
         fail "zae_$corner.lib gives no clock arrival for $clock"
@@ -248,8 +250,8 @@ switch -- $item {
         switch -- $direction,$side {
           input,max { set shift $late($clock) }
           input,min { set shift $early($clock) }
-          output,max { set shift [expr {-$early($clock)}] }
-          output,min { set shift [expr {-$late($clock)}] }
+          output,max { set shift [expr {-$late($clock)}] }
+          output,min { set shift [expr {-$early($clock)}] }
         }
         set_${direction}_delay [expr {$delay + $shift}] -clock $clock -$side -add_delay [get_ports $port]
         incr budgets
