@@ -432,27 +432,22 @@ lassign [zae_take_sinks core_clk] core_net core_gates core_sinks
 set core_loads [zae_drops core $core_sinks 15 $spine_y [zae_gate_leaves core $core_gates]]
 
 # Drive each spine quarter from the centre of its half
-# The north and south drops of a quarter hang on spines of their own, whose
-# met5 rows are then searched on their own side of the strip, so that no drop
-# is seated on a row across the strip from its loads (r18's d14s_67 sat 97 um
-# north of the strip with its loads 263 to 303 um south of it).
-set quarters [dict create won {} wos {} win {} wis {} ein {} eis {} eon {} eos {}]
+set quarters [dict create wo {} wi {} ei {} eo {}]
 foreach item $core_loads {
   set x [lindex $item 1]
-  set side [expr { [lindex $item 2] >= $spine_y ? "n" : "s" }]
   if { $x < $west_x } {
-    dict lappend quarters wo$side $item
+    dict lappend quarters wo $item
   } elseif { $x < $middle_x } {
-    dict lappend quarters wi$side $item
+    dict lappend quarters wi $item
   } elseif { $x < $east_x } {
-    dict lappend quarters ei$side $item
+    dict lappend quarters ei $item
   } else {
-    dict lappend quarters eo$side $item
+    dict lappend quarters eo $item
   }
 }
 set west_spines {}
 set east_spines {}
-foreach quarter {won wos win wis ein eis eon eos} {
+foreach quarter {wo wi ei eo} {
   set loads [dict get $quarters $quarter]
   if { [llength $loads] == 0 } {
     continue
@@ -559,12 +554,9 @@ proc zae_seat_drops_on_rows { } {
   set moved 0
   foreach item [lsort -integer -decreasing -index 4 $nets] {
     lassign $item net driver_row low high
-    set side ""
-    regexp {^ztrunk_core_s[a-z][a-z]([ns])_[0-9]+_net$} [$net getName] -> side
     set chosen -1
     for { set step 0 } { $step < 80 && $chosen < 0 } { incr step } {
-      set row [expr { $side eq "n" ? $driver_row + $step : $side eq "s" ? $driver_row - $step
-        : $driver_row + (($step % 2) ? ($step + 1) / 2 : -$step / 2) }]
+      set row [expr { $driver_row + (($step % 2) ? ($step + 1) / 2 : -$step / 2) }]
       if { $row < 0 || $row > $last_row } {
         continue
       }
