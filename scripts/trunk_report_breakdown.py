@@ -17,8 +17,6 @@ def level(net):
     name = match.group(2)
     kinds = {"r": "root", "mw": "step", "me": "step", "fw": "feed", "fe": "feed", "qw": "split",
              "qe": "split", "s": "spine", "swo": "spine", "swi": "spine", "sei": "spine", "seo": "spine",
-             "swon": "spine", "swos": "spine", "swin": "spine", "swis": "spine", "sein": "spine",
-             "seis": "spine", "seon": "spine", "seos": "spine",
              "d": "drop"}
     return f"{match.group(1)} {kinds.get(name, name)}"
 

@@ -127,22 +127,9 @@ proc zae_load { items x y } {
     set upright [expr { $upright + abs($px - $median_x) }]
     set across [expr { $across + abs($py - $median_y) }]
   }
-  set wire [expr { min($upright, $across) }]
-
-  # Take a drop as the router builds it in a crowded column
-  # On r18's routed database the drops of column 14 ran one met4 line at the
-  # driver's x with a met3 stub to each load (d14s_67: 599 um of met3 to ten
-  # loads 50 to 95 um from the driver), up to 2.6 times the estimate above.
-  if { $::zae_comb } {
-    set comb [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-    foreach px [lrange $xs 1 end] {
-      set comb [expr { $comb + abs($px - $x) }]
-    }
-    set wire [expr { max($wire, $comb) }]
-  }
-  return [expr { $pins + $wire / double($::zae_dbu) * $::zae_wire_cap }]
+  set wire [expr { min($upright, $across) / double($::zae_dbu) }]
+  return [expr { $pins + $wire * $::zae_wire_cap }]
 }
-set ::zae_comb 0
 
 # Split loads in two along the longer side, by count
 proc zae_halves { items } {
@@ -156,17 +143,13 @@ proc zae_halves { items } {
 }
 
 # Cut loads into groups within a fanout and a load limit
-# A group's driver stands at x y, or at the group's centroid where x is empty,
-# or at the centroid's x on y where x is "centroid".
+# A group's driver stands at x y, or at the group's centroid where x is empty.
 proc zae_groups { items fanout limit hard x y } {
   if { [llength $items] <= 1 } {
     return [list $items]
   }
   if { $x == "" } {
     lassign [zae_centroid $items] driver_x driver_y
-  } elseif { $x eq "centroid" } {
-    set driver_x [lindex [zae_centroid $items] 0]
-    set driver_y $y
   } else {
     set driver_x $x
     set driver_y $y
@@ -245,17 +228,15 @@ proc zae_drive { loads name x y kind } {
   lassign [dict get $::zae_masters $cell_kind] strong strong_input weak weak_input weak_limit
   set inputs {}
   set index 0
-  set ::zae_comb [expr { $kind eq "drop" }]
   foreach group [zae_groups $loads $fanout $limit $hard $x $y] {
-    set cell_x [expr { $x eq "centroid" ? round([lindex [zae_centroid $group] 0]) : $x }]
-    set load [zae_load $group $cell_x $y]
+    set load [zae_load $group $x $y]
     set master $strong
     set input $strong_input
     if { $load < $weak_limit } {
       set master $weak
       set input $weak_input
     }
-    set cell [zae_cell $master ${name}_$index $cell_x $y]
+    set cell [zae_cell $master ${name}_$index $x $y]
     set net [zae_net ${name}_$index]
     foreach item $group {
       [lindex $item 0] connect $net
@@ -267,11 +248,10 @@ proc zae_drive { loads name x y kind } {
     if { $load > $hard && [llength $group] > 1 } {
       utl::error FLW 925 "Trunk net ${name}_$index has about [format %.0f $load] fF, over $hard fF."
     }
-    lappend inputs [list [$cell findITerm [lindex [zae_pins $master] 0]] $cell_x $y \
+    lappend inputs [list [$cell findITerm [lindex [zae_pins $master] 0]] $x $y \
       [expr { $input + $::zae_seat_wire * $::zae_wire_cap }]]
     incr index
   }
-  set ::zae_comb 0
   return $inputs
 }
 
@@ -376,6 +356,7 @@ proc zae_drops { clock sinks columns spine_y gate_inputs } {
     set first [expr { $count * $column / $columns }]
     set last [expr { $count * ($column + 1) / $columns - 1 }]
     set members [lrange $sorted $first $last]
+    set drop_x [lindex [zae_centroid $members] 0]
 
     # Take the gates that stand between this column's neighbours
     set low -1e12
@@ -409,10 +390,9 @@ proc zae_drops { clock sinks columns spine_y gate_inputs } {
       if { [llength $leaves] == 0 } {
         continue
       }
-      # Stand each drop at its own loads' x, so that the met3 stubs stay short
       set offset [expr { $side == "n" ? [zae_um 3] : -[zae_um 3] }]
       lappend inputs {*}[zae_drive $leaves ztrunk_${clock}_d${column}${side} \
-        centroid [expr { $spine_y + $offset }] drop]
+        $drop_x [expr { $spine_y + $offset }] drop]
     }
   }
   return $inputs
