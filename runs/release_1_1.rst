@@ -7,9 +7,9 @@ none failed. It is **not signed off against the specification**: the
 project's own checks miss the plan's ``core_clk`` insertion, skew and trunk
 transition targets, the trunk report and the met5 rule (below, and in
 ``signoff/pending``). It is also **not one build of one commit from an empty
-build folder**, as the issue asked: its routed database was made by four
-commits in three build folders, as listed below. No such build of this
-session reached a final database (runs r19 to r21, below).
+build folder**: its routed database was made by four commits in three
+build folders, as listed below. No build from an empty folder had reached a
+final database when it was made (runs r19 to r21, below).
 
 .. image:: release_1_1.png
 
@@ -258,8 +258,8 @@ leaves 0.533 ns of transition at the gate copies, which the plan holds to
 0.40 ns: this is the slow part of the latest paths named in the pending
 rows.
 
-Builds of this session that did not reach a final database
-----------------------------------------------------------
+Builds from an empty folder that had not reached a final database
+-----------------------------------------------------------------
 
 - r19 (0f86c66, ``make -j2 signoff NUM_CORES=8`` from an empty folder,
   05:10 to 07:31): stopped in its first repair round on the global router's

@@ -478,3 +478,236 @@ Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
 trunks", "Trunk probes t1 to t13", "r2: first routed block and whole sign-off
 run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", "r12: clock delay on the early port registers", "r13: met5 guides and chain heads", "Probes c1, b2 and g3: diodes and met5 at global routing", "r14: one build of one commit" (with probes h1 to h3), "Probes i0 to i2: the inverter trunk at the tree stage", "Probes k0, k1 and d1, and run r16: skew stage and trunk rows", "r15 to r18: the inverter trunk in full builds", "Probes f1 to f3, a1 to a7 and k2: r18 finished, a fourth round, the global router's assertion, and the skew stage with its cells apart", "Release 1.1" (r22), and "Project checks seen to fail".
+
+Project history
+---------------
+
+The README gives release 1.1's figures. This section keeps the earlier
+figures and the steps that led to them, with the records holding the
+detail.
+
+Releases and builds
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 is commit 8af2a9f (record "Release 1.0"). r8 is that commit
+signed off from a kept build folder, with SIGNOFF PASS, and r9 is the same
+commit built from an empty build folder, with SIGNOFF FAIL. r9 missed setup
+by 0.032 ns on a mapper path, one transition by 2.7 ps and one met3 spacing.
+The mapper path was mended in RTL (9268f57) and the other two by the third
+repair round, as r11 (9268f57 from an empty folder) shows. Release 1.0 stays
+as recorded.
+
+r12 (f338246, then 1178f25) and r13 (bc6e88b, then 28efd7d) each passed in
+two parts of one build folder, for the reasons their records give. r14
+(b103d61) is the first SIGNOFF PASS from one ``make signoff`` of one commit
+from an empty folder.
+
+Since r14, the clock trunk runs on ``clkinv_16`` inverters (a7b52a9, the
+plan, section Clock trees), the detailed router sees met5 obstructions except
+along the trunks' guides, and the tree stage seats each spine's drops on the
+spine's met5 row (483e7e4). The repair stage after detailed routing
+(``flow/eco.tcl``) repairs setup, transition, antenna and routing with the
+clock trunks fenced off from the router. It has four rounds. The last one
+only routes again what the third round's check names, and since a9d8418
+also the signal nets with met5 wire.
+
+Release 1.1 was assembled from r18 and probes f1 and f3c (record "Release
+1.1"), because the builds from empty folders that followed (r19 to r21) did
+not reach a final database in time. The first repair round of r19 stopped on
+an assertion of the global router, which 8a6de06 avoids (probes a1 to a7).
+r21 was started from an empty folder at 64e3637, and its clone was moved to
+c4008cc during placement and to 8a6de06 and b504147 during the route stage,
+each time before any stage that reads the changed file. It later gave
+SIGNOFF PASS (29 passed, setup +0.094 ns at ss, hold +0.049 ns at ff) with
+all four repair rounds of main. Its project checks had not finished when it
+was recorded.
+
+RTL freeze was declared at a305008. Since then 65bf6cd has kept the
+completion masks packed, so that netlist and RTL register names agree (run
+r5), and 9268f57 has registered the mapper's window lookup to mend r9's
+setup miss (run r11). Each commit message gives its reason.
+
+Earlier figures
+~~~~~~~~~~~~~~~
+
+The README's table gives release 1.1's figures (r22) where it has them and
+r14's elsewhere. The older figures that its rows used to carry are below,
+and the record "Release 1.1" puts r14 and r22 side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row of the README
+     - Earlier figures
+   * - Setup at ss
+     - r14: +0.121 ns. r9: -0.032 ns on a mapper path, mended in RTL
+   * - Hold
+     - r14: +0.083 ns at ff
+   * - Setup in ``shift``
+     - r14: +2.73 ns
+   * - Utilization on the final layout
+     - r14: 46.07%
+   * - ``core_clk`` skew and insertion
+     - r14: 0.991 and 4.411 ns, port skew 0.316 ns. The skew stage result of
+       probe k2 was not yet in a build
+   * - Leaf clock transition at ss
+     - r13: 0.226 ns
+   * - ``core_clk`` trunk transition
+     - r14: 0.619 ns at 403 pins
+   * - Transition on other nets
+     - r14: 0.717 ns. r9: one pin at 0.7527 ns
+   * - Trunk layers
+     - r14: 8,832 trunk pieces on met1 to met3 and 10 signal nets with met5
+       wire. Drawn trunks (probes t12 and t13) and one met5 track for each
+       trunk (probe h3) held the horizontal nets to met4 and met5 but made
+       them heavier
+   * - DRC, LVS, routing
+     - r9 and probe f1: one met3 spacing each, which the third and fourth
+       repair rounds were added for
+   * - Antenna
+     - r7: ``u_parity/net27931``, ratio 1,440, mended by lifting its guide to
+       met3. r13: 19,611 diodes
+   * - Static IR drop
+     - r14: 1.104%, 181.89 mW
+
+Clock and layer targets up to r14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan's clock and layer targets were each missed after three or more
+attempts (run records r3 to r7, r13 and r14, probes t10 to t13, g1 to g3,
+b2 and h1 to h3). With r14's buffer trunk they stood as follows. The ``own:``
+rows of ``signoff/pending`` carry them on with release 1.1's figures.
+
+- ``core_clk`` insertion 4.411 ns (target 4.0) and skew 0.991 ns (target
+  0.6) at ss (r14; r13: 4.551 and 1.147 ns). The east path ran through five
+  ``clkbuf_16`` hops of about 1,250 um whose routed loads are 255 to 377 fF,
+  and each took 0.55 to 0.88 ns at ss (probe h1). The wire carries 0.2 to
+  0.3 fF per um on met3 and on double-width met5 alike, so moving the hops
+  to met5 does not lighten them (probe h3). Tried: gate copies at the leaves
+  (r3), net repair in the tree stage (r4), the outline at 45% with trunk
+  guides (r5), feed nets cut at 240 fF (r6), paired drivers (probe t10, no
+  gain in the timer), drawn met5 trunks (t12, t13, 0.55 ns later), the clock
+  range on met3 and met4 at global routing (g3, in the flow since b103d61),
+  and one met5 track for each trunk (h3: 4.506 and 1.138 ns against r14's
+  4.433 and 1.015 ns at the route stage). An estimate from the kit's
+  ``clkbuf_16`` table at ss with the aged derate (about 0.42 ns a stage plus
+  0.25 ns a mm of wire) puts a tree whose hops hold 0.40 ns, over the 5.4 mm
+  from the west pin to the far east leaves, near 4.4 ns. The target needed a
+  stronger trunk driver or less capacitance per um, not only another layout
+  of the same hops.
+- 403 trunk pins over 0.40 ns at ss (worst 0.619 ns, r14), on the same hops.
+  Tried: net repair (r4), trunk guides (r5), feed nets cut at 240 fF (r6),
+  paired drivers (t10), and one met5 track for each trunk (h3: 442 pins).
+  Hops of about 1 mm with one more repeater level would hold 0.40 ns and
+  had not been tried.
+- 8,832 trunk pieces on met1 to met3 (r14; r13: 10,423). Most are pin access
+  of the drop and leaf-side nets. The horizontal trunks also leave their met5
+  guides for met3 (28.5 mm of 71 mm in r14's route stage, probe h2), because
+  a 12 um gap between met5 straps holds one double-width trunk on the track
+  grid and the flow's two-row guides let up to four nets claim one gap.
+  Tried: the global router's layer range (r4), own guides of one row (r5)
+  and two rows (r6), the trunks routed first and frozen (r7, stalled at pins
+  under the frozen wires), drawn trunks (t12, t13, heavier hops), and one
+  met5 track for each trunk (h3: 4.1 mm left on met3, but 8,635 pieces and a
+  slower tree, so the flow keeps the two-row guides).
+- 10 signal nets with met5 wire (r14; r13: 126). The detailed router's layer
+  range reaches met5 for the trunks and holds for every net. Tried: met5
+  guides moved to met3 after global routing (g1, in the flow since 08490fa),
+  the repair stage's routes with met5 closed (r13 and b2, stalled near 740
+  violations at the parity SRAMs), and the clock range on met3 and met4 at
+  global routing (g3, in the flow since b103d61).
+
+The project's checks have missed these targets in every build since r3.
+With the inverter trunk, the tree stage estimates 3.84 ns, which leaves out
+the met4 risers from the drops to the spines' met5 rows and, once the drops
+are seated on those rows, the longer drop nets (record "r15 to r18: the
+inverter trunk in full builds").
+
+Clock tree stages
+~~~~~~~~~~~~~~~~~
+
+The tree stage's port skew step counts the 572 ``core_clk`` port registers
+that sign-off counts since 08490fa (r12: 569). It leaves three nets that
+drive only its buffers, and these no longer get met5 guides (design review
+P4, closed by b103d61).
+
+The clock skew stage after routing was off by default until a9d8418. Its
+detailed route left nets unrouted (FLW-0962) in probe k1 and run r17,
+because a refit after its only legalization widened cells in place. Since
+e426fe0 it legalizes again and stops on any overlap (FLW-0992), and probe k2
+ran it clean on r18's routed database (skew 1.032 to 0.687 ns). An
+independent reading of the stage (design review K1 to K12) left K1 (hold
+repair after routing), K2, K3 and K7 open. a9d8418 repairs hold below the
+margin in every round for K1, and that has not run in a build.
+
+Repair stage
+~~~~~~~~~~~~
+
+Up to the release 1.0 commit, the repair stage's ``check_drc`` step ran in
+the router's session and read its fenced view, so it reported false shorts
+("check_drc shorts 10000" in both rounds of r8 and of r9). Since e59becf
+it runs in a child session on the written database. On the release
+commit's routed database (run r9c) it found no short in either round, and
+both rounds' layouts came out identical (the same DEF) to those of r9.
+Sign-off's drc and lvs judge the layout either way.
+
+The repair stage leaves trunks that a route's violations touch to the
+router. Left entirely to it (a trial in r8), the router opened 11 trunk
+nets. In the release 1.0 build it was given 2, whose wires it changed
+without an open (the stage's opens check on the extracted wires).
+
+The repair stage buffers only the port nets that its own timing puts over
+the transition limit, with no margin, and that has not been changed. In r13
+the worst transition outside the clock tree was 0.7312 ns at
+``scan_out[7]``, whose port net ran 1,773 um from its ``buf_16``. Probe b2's
+0.7449 ns was at a diode pin at the far end of a 760 um vertical net in
+``u_parity`` with eleven diodes, and was not looked into further.
+
+The repair rounds' failures of r17 to r19 were mended afterwards. RSZ-0074
+(a stored global route that no longer reaches a pin, in r18's third round)
+now repeats the round without rebuffering (FLW-0991, seen in probe f1). The
+global router's assertion in ``GlobalRouter::removeWireUsage`` (the first
+rounds of r17 and r19) came from clock nets' wires in the router's update,
+which 8a6de06 keeps out (probe a7 passed the step on r19's input). Why the
+router's callbacks mark those clock nets was not traced further. r21 is the
+one full build that has run both fixes.
+
+Placement, cells and diodes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow synthesizes about 38,000 cells at depth 4, 44,232 at 8 and 54,833
+at 12 (record "First placements on the designed floorplan"). The limits'
+size check (synthesized cells, at most 1.5 times the planned figure)
+passes. Placement adds about 11,000 port, repair, scan enable, ``dout1`` and
+SRAM input buffers (47,935 cells placed in run r5), and the tree stage adds
+clock buffers and gate copies.
+
+Antenna repair added about 18,600 to 19,800 diodes in the builds up to r13,
+and about 19,600 in the last of them (19,611 in r13). Of r5's 18,200, 80%
+sat on single-load nets and half in ``u_parity``, set more by the
+global-route repair's 30% ratio margin and five rounds than by the rule.
+Probe c1 found 1,666 nets over the rule in the global route's estimate
+without margin, and since 51fe1f1 the global route runs three diode-only
+rounds without margin. r14 placed 6,156 diodes there, 403 in the route stage
+and 83 in the repair rounds (6,642 in all), with no net over the rule at
+sign-off.
+
+The relays are placed 1 to 2 mm east of the middle. A placement fence
+stopped global placement (GPL-0305), and the placed timing leaves at least
+1.4 ns of slack on every relay path (run r5).
+
+Build times
+~~~~~~~~~~~
+
+A full ``make signoff`` from an empty build folder took 3 h 19 min on eight
+threads in run r9: 24 minutes to global routing, 63 for detailed routing
+with its antenna rounds, 47 for the two rounds of the repair stage (29 and
+18), about 12 for the final stage, GDS and views, 36 for the sign-off run
+and 16 for the project's own checks, the scan shift and the four-state run.
+The third repair round adds about 21 minutes (run r10), and r11 took 3 h 29
+min with it. r14 took 3 h 14 min in all, with 2 h 20 min to the final stage
+(52 min of it for the route stage), then the GDS, the views, 36 min of
+sign-off, the project's checks, the scan shift and the four-state run.
+
+``make -j2`` works from c236b4b on. At the release 1.0 commit it stopped in
+detailed routing (record "Release 1.0").
