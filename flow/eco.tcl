@@ -70,7 +70,7 @@ set ::zeco_setup_margin [zeco_env ZAE_ECO_SETUP_MARGIN 0.20]
 # A round that repairs nothing and only routes again what the input's checks
 # name (the fourth round); with nothing named, its input passes on unchanged
 set ::zeco_route_only [zeco_env ZAE_ECO_ROUTE_ONLY 0]
-set ::zeco_hold_margin [zeco_env HOLD_SLACK_MARGIN 0.0]
+set ::zeco_hold_margin [zeco_env HOLD_SLACK_MARGIN 0.1]
 set ::zeco_stop [zeco_env ZAE_ECO_STOP ""]
 set ::zeco_start [clock seconds]
 set ::zeco_times {}
@@ -106,7 +106,7 @@ proc zeco_pass_on { } {
 # router gave those nets no wire. Since e426fe0 the cells are legalized again
 # after the refit, and probe k2 ran clean on r18's routed database (skew 1.032
 # to 0.687 ns, 2,103 cells, no overlap, no open net), so the stage is on by
-# default (issue "Release 1.2", part 2).
+# default.
 if { $::zeco_mode eq "skew" && [zeco_env ZAE_SKEW_STAGE 1] != 1 } {
   puts "eco: the skew stage is off (ZAE_SKEW_STAGE=0), so $::zeco_in passes on unchanged"
   zeco_pass_on
@@ -1014,7 +1014,9 @@ if { $::zeco_mode eq "skew" } {
   # Hold does not depend on the period, so freeing scan_en times them as shift
   # mode does. In r17 this rule put in 548 cells and the incremental global
   # route then stopped on an assertion in removeWireUsage; since 8a6de06 the
-  # clock nets' wires are kept out of that update (probe a7).
+  # clock nets' wires are kept out of that update (probe a7). Hold cells keep
+  # the setup repair's margin, since routed setup comes out below the
+  # estimate (see ZAE_ECO_SETUP_MARGIN).
   set ::zeco_hold_after_setup [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set ::zeco_hold_before [dict get $::zeco_figures before hold]
   set func_corners [zeco_hold_by_corner]
@@ -1029,7 +1031,7 @@ if { $::zeco_mode eq "skew" } {
   if { min($::zeco_hold_after_setup, $::zeco_hold_scan) < $::zeco_hold_margin } {
     set cells [llength [$::zeco_block getInsts]]
     zeco_step "repair_timing -hold" {
-      log_cmd repair_timing -hold -hold_margin $::zeco_hold_margin -setup_margin 0 -verbose
+      log_cmd repair_timing -hold -hold_margin $::zeco_hold_margin -setup_margin $::zeco_setup_margin -verbose
       zeco_legalize hold
       zeco_resync hold
     }
@@ -1040,7 +1042,7 @@ if { $::zeco_mode eq "skew" } {
   if { $scan_free } {
     set_case_analysis 0 [get_ports scan_en]
   }
-  zeco_say "hold by corner after hold repair: functional mode [zeco_hold_by_corner]"
+  zeco_say "hold by corner after the round's repair: functional mode [zeco_hold_by_corner]"
 }
 
 # Find kept wires that end on a pin across a worker boundary from its access
@@ -1202,17 +1204,27 @@ set ::zeco_input_markers [concat \
   [zeco_read_markers $::env(REPORTS_DIR)/${::zeco_in}_check_drc.rpt 1]]
 zeco_say "[llength $::zeco_input_markers] violations left by the input's routes"
 
-# The last round also routes again every net that the plan keeps on met1 to
-# met4 and that has met5 wire (leaf clock nets among them), see "met5 at the
-# trunks' own shapes" below
+set ::zeco_met5_mode [zeco_env ZAE_ECO_MET5 keep]
+if { $::zeco_met5_mode ni {lower keep} } {
+  utl::error FLW 972 "ZAE_ECO_MET5 is $::zeco_met5_mode, not lower or keep."
+}
+
+# List the nets with met5 wire before any wire is destroyed
+# The repair rounds route the signal nets among them again, and the last
+# round every net that the plan keeps on met1 to met4 (leaf clock nets too),
+# see "met5 at the trunks' own shapes" below.
 set ::zeco_met5_input {}
-if { $::zeco_route_only } {
+if { $::zeco_mode eq "repair" } {
   foreach net [zae_signal_nets $::zeco_block] {
-    if { [zae_met5_wire $net] } {
+    if { ![zae_met5_wire $net] } {
+      continue
+    }
+    if { $::zeco_route_only || ($::zeco_met5_mode eq "keep" && [$net getSigType] eq "SIGNAL"
+                                && ![dict exists $::zeco_clock_names [$net getName]]) } {
       lappend ::zeco_met5_input $net
     }
   }
-  zeco_say "[llength $::zeco_met5_input] signal nets with met5 wire in the input\
+  zeco_say "[llength $::zeco_met5_input] nets with met5 wire in the input to route again off met5\
     [expr { [llength $::zeco_met5_input] ? "([join [lrange [lmap net $::zeco_met5_input { $net getName }] 0 9] { }])" : "" }]"
 }
 if { $::zeco_route_only && ![llength $::zeco_input_markers] && ![llength $::zeco_met5_input] } {
@@ -1347,47 +1359,28 @@ proc zeco_mark_net { net } {
 # shorts with the parity SRAMs. The likely cause, not traced net by net, is
 # met5 guides across the SRAMs moved to met3, where the macros block met1 to
 # met3.
-set ::zeco_met5_mode [zeco_env ZAE_ECO_MET5 keep]
-if { $::zeco_met5_mode ni {lower keep} } {
-  utl::error FLW 972 "ZAE_ECO_MET5 is $::zeco_met5_mode, not lower or keep."
-}
 
 # Route the signal nets with met5 wire again, off met5
 # The plan keeps met5 for supplies and trunks, but the route stage's router
 # still finds met5 along the trunks' openings (2 nets in r18 and r19). Each
 # such net loses its wire and is marked, so that the global route gives it
 # guides on met1 to met4.
+# Mark each of them for the global route even where the step above already
+# destroyed its wire, since destroying a wire alone does not mark a net.
 set ::zeco_off_met5 {}
-if { $::zeco_route_only } {
+if { [llength $::zeco_met5_input] } {
   zeco_step "signal nets off met5" {
     foreach net $::zeco_met5_input {
-      if { [$net getWire] == "NULL" } {
-        continue
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
       }
-      odb::dbWire_destroy [$net getWire]
-      zeco_mark_net $net
-      lappend ::zeco_off_met5 [$net getName]
+      if { [zeco_mark_net $net] } {
+        lappend ::zeco_off_met5 [$net getName]
+      }
     }
   }
-  zeco_say "[llength $::zeco_off_met5] nets with met5 wire to route again with met5 closed but at\
-    the trunks' own shapes [expr { [llength $::zeco_off_met5] ? "([join [lrange $::zeco_off_met5 0 9] { }])" : "" }]"
-} elseif { $::zeco_mode eq "repair" && $::zeco_met5_mode eq "keep" } {
-  zeco_step "signal nets off met5" {
-    foreach net [$::zeco_block getNets] {
-      if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $::zeco_clock_names [$net getName]]
-           || ![zae_met5_wire $net] } {
-        continue
-      }
-      set iterm [lindex [$net getITerms] 0]
-      if { $iterm eq "" } {
-        continue
-      }
-      odb::dbWire_destroy [$net getWire]
-      zeco_mark_net $net
-      lappend ::zeco_off_met5 [$net getName]
-    }
-  }
-  zeco_say "[llength $::zeco_off_met5] signal nets with met5 wire to route again off met5\
+  zeco_say "[llength $::zeco_off_met5] nets with met5 wire to route again off met5\
+    [expr { $::zeco_route_only ? "with met5 closed but at the trunks' own shapes" : "" }]\
     [expr { [llength $::zeco_off_met5] ? "([join [lrange $::zeco_off_met5 0 9] { }])" : "" }]"
 }
 proc zeco_is_trunk { net } {
@@ -1792,13 +1785,21 @@ if { $::zeco_met5_closed } {
 # leaves no room for a signal wire beside them. The trunk guides' openings of
 # the earlier rounds are two routing rows high, and the router put 3 or 4
 # signal nets on met5 in them (release 1.1, r21).
+set ::zeco_met5_shapes {}
 zeco_step "block met5" {
   if { $::zeco_route_only } {
     set met5 [$::zeco_tech findLayer met5]
     set shapes {}
     set nets 0
-    foreach net $::zeco_clock_nets {
-      if { ![zeco_is_trunk $net] && ![llength [$net getBTerms]] } {
+    set ports {}
+    foreach port {core_clk ch_clk} {
+      set bterm [$::zeco_block findBTerm $port]
+      if { $bterm != "NULL" && [$bterm getNet] != "NULL" } {
+        dict set ports [[$bterm getNet] getName] 1
+      }
+    }
+    foreach net [$::zeco_block getNets] {
+      if { [$net isSpecial] || (![zeco_is_trunk $net] && ![dict exists $ports [$net getName]]) } {
         continue
       }
       set boxes {}
@@ -1815,7 +1816,11 @@ zeco_step "block met5" {
       }
       incr nets [expr { [llength $shapes] > $before }]
     }
+    if { ![llength $shapes] } {
+      utl::error FLW 994 "No trunk or clock port net has a met5 shape to keep open."
+    }
     zeco_say "met5 open only at [llength $shapes] met5 shapes of $nets trunk and clock port nets"
+    set ::zeco_met5_shapes $shapes
     zae_block_met5 $::zeco_block $shapes
   } else {
     zae_block_met5 $::zeco_block
@@ -1887,7 +1892,7 @@ if { [llength $::zeco_released] } {
 if { [zeco_env ZAE_ECO_CHECKPOINT 0] } {
   zae_unblock_met5
   write_db $::env(RESULTS_DIR)/${::zeco_stem}_drt.odb
-  zae_block_met5 $::zeco_block
+  zae_block_met5 $::zeco_block $::zeco_met5_shapes
 }
 
 # Antenna rounds as the flow's route stage has them. Each round is another
@@ -2018,6 +2023,13 @@ if { ![design_is_routed] } {
     }
   }
   write_db $::env(RESULTS_DIR)/${::zeco_stem}_unrouted.odb
+  if { $::zeco_mode eq "skew" } {
+    utl::warn FLW 962 "The skew stage leaves [llength $unrouted] nets unrouted\
+      ([join [lrange $unrouted 0 19] { }]; database in ${::zeco_stem}_unrouted.odb),\
+      so its result is rejected and $::zeco_in passes on unchanged."
+    zeco_pass_on
+    exit
+  }
   utl::error FLW 962 "The ECO leaves [llength $unrouted] nets unrouted\
     ([join [lrange $unrouted 0 19] { }]); the database is in ${::zeco_stem}_unrouted.odb."
 }
@@ -2100,8 +2112,13 @@ zeco_step "report after" {
   zeco_shift_check after $::env(RESULTS_DIR)/${::zeco_stem}.odb
   if { $::zeco_mode eq "skew" } {
     zskew_report after
-    zskew_judge
+    set ::zeco_skew_kept [zskew_judge]
   }
+}
+if { $::zeco_mode eq "skew" && !$::zeco_skew_kept } {
+  zeco_pass_on
+  zeco_say "the skew stage's result is rejected, so $::zeco_in passes on unchanged"
+  exit
 }
 
 # Look for nets whose extracted network leaves a pin unreached from its driver
@@ -2153,7 +2170,10 @@ zeco_step "opens check" {
     regsub {_zeco } $line { }
   }]
   if { [llength $::zeco_opens] && $::zeco_mode eq "skew" } {
-    utl::error FLW 964 "[llength $::zeco_opens] nets are open in the extracted wires: [join [lrange $::zeco_opens 0 9] {, }]"
+    utl::warn FLW 964 "[llength $::zeco_opens] nets are open in the extracted wires: [join [lrange $::zeco_opens 0 9] {, }];\
+      the skew stage's result is rejected, so $::zeco_in passes on unchanged."
+    zeco_pass_on
+    exit
   } elseif { [llength $::zeco_opens] } {
     utl::warn FLW 964 "[llength $::zeco_opens] nets are open in the extracted wires: [join [lrange $::zeco_opens 0 9] {, }]"
   } else {

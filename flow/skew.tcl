@@ -240,9 +240,11 @@ proc zskew_table { } {
   puts "skew:   cells by master: $masters"
 }
 
-# Stop where the stage made core_clk worse after routing
+# Reject the stage where it made core_clk worse after routing
 # The insertion may stay over 4.0 ns where the tree had it so before, since
-# the stage delays only early leaves. Pins over a slew limit are reported.
+# the stage delays only early leaves. A later insertion or more skew (beyond
+# 5 ps) than its input had rejects the stage, which then passes its input on
+# (FLW-0987). Pins over a slew limit are reported.
 proc zskew_judge { } {
   set before [dict get $::zskew_figures before core_clk]
   set after [dict get $::zskew_figures after core_clk]
@@ -255,12 +257,20 @@ proc zskew_judge { } {
         [dict get $before $kind] before it."
     }
   }
-  if { [dict get $after latest] > $limit || $skew_after > $skew_before } {
-    utl::error FLW 987 [format "The skew stage made core_clk worse: insertion %.3f ns (%.3f before),\
-      skew %.3f ns (%.3f before)." [dict get $after latest] [dict get $before latest] $skew_after $skew_before]
+  set worse {}
+  if { [dict get $after latest] > $limit } {
+    lappend worse [format "insertion %.3f ns (%.3f before)" [dict get $after latest] [dict get $before latest]]
+  }
+  if { $skew_after > $skew_before + 0.005 } {
+    lappend worse [format "skew %.3f ns (%.3f before)" $skew_after $skew_before]
+  }
+  if { [llength $worse] } {
+    utl::warn FLW 987 "The skew stage made core_clk worse: [join $worse {, }]; its input passes on."
+    return 0
   }
   zeco_say [format "core_clk insertion %.3f ns (%.3f before), skew %.3f ns (%.3f before)" \
     [dict get $after latest] [dict get $before latest] $skew_after $skew_before]
+  return 1
 }
 
 # Latest and earliest arrival, and worst slew, at the sinks of one leaf-level cell
