@@ -438,9 +438,9 @@ scripts by a reader who had no part in them, before any run of the skew
 stage or the obstructions. The reading used the kit's Liberty tables and
 nothing else was run for it. Rows K1 to K12 are its findings. The skew
 stage was then run twice (probe k1 and run r17); both runs stopped with
-FLW-0962 (nets left unrouted after its detailed route), so the stage is off
-by default since 95df0b3, and the rows that concern it were seen in those
-two runs only.
+FLW-0962 (nets left unrouted after its detailed route), so the stage was off
+by default from 95df0b3 to a9d8418, when probe k2 had run it clean on r18's
+routed database.
 
 .. list-table::
    :header-rows: 1
@@ -458,13 +458,16 @@ two runs only.
        (``Q`` to ``SCD``), the shortest ones, were never repaired after
        routing.
      - serious
-     - Open. Every round repaired hold below the 0.1 ns margin with
-       ``scan_en`` freed (3f100cf), but in r17's first round that put in 548
-       cells and the incremental global route then stopped on an assertion
-       in ``GlobalRouter::removeWireUsage``, so the earlier rule is back
-       (eca3e2c). The skew stage, whose delays made the case, is off, and it
-       times the shift mode before and after.
-     - r17 (first repair round)
+     - Every round repairs hold below the 0.1 ns margin with ``scan_en``
+       freed (3f100cf, again since a9d8418), and prints hold by corner in
+       functional mode, with the scan paths timed, and in shift mode. In
+       r17's first round that rule put in 548 cells and the incremental
+       global route stopped on an assertion in
+       ``GlobalRouter::removeWireUsage``, which 8a6de06 removed by keeping
+       the clock nets' wires out of the update. Since afd53af the hold cells
+       keep the setup repair's margin (row H2).
+     - r17 (first repair round), probe e2 (140 cells, the route went
+       through), r25
    * - K2
      - The root and step limit of 370 fF is where ``clkinv_16`` reaches
        0.40 ns at ss, and the root's estimate is 358 fF.
@@ -510,8 +513,12 @@ two runs only.
        antenna and violation nets again from stored guides.
      - moderate
      - With nothing to delay, the input passes on unchanged (3f100cf).
-       Open where cells are inserted: those nets are still routed again.
-     - not run (every run had leaves to delay)
+       Where cells are inserted the stage routes in any case, and the nets
+       routed again are those whose kept wire ends on a pin across a
+       worker boundary (the router stopped on such a pin with DRT-1231 in
+       r6), those that broke the antenna rule and those at the input's
+       violations, so they stay in. Each costs only its own wire.
+     - not run with nothing to delay; probe k2 and r25 with cells inserted
    * - K8
      - The obstructions would be written with ``SKIP_DETAILED_ROUTE=1``
        and in the stage's checkpoint.

@@ -437,10 +437,13 @@ these limits of the models:
 - A clock to output arc gives the late time only. For hold at your side of
   the outputs, the earliest time is lower (in the header: 4.147 ns for
   ``core_clk`` and 2.052 ns for ``ch_clk`` at ss).
-- The arcs take no credit for the clock path shared inside the block, so
-  output setup is pessimistic. At ss the model puts ``scan_out[6]`` at
-  -0.076 ns, where flat timing gives +0.133 ns. Use flat timing for that
-  output before you act on the model's figure.
+- The clock to output arcs begin at the block's clock pin, so you must
+  count each output budget from the reference pin's clock arrival yourself,
+  as flat timing does: the late arrival for setup and the early one for
+  hold. The model's header gives both. The model also counts the SDC's
+  0.020 pF output load twice, so its output setup is about 0.02 ns
+  pessimistic at ``scan_out[6]`` at ss (probe v1, on r18's routed database:
+  -0.043 ns against -0.022 ns flat).
 - At ff, the worst input misses hold by 9 ps in the model (8 ps flat) when
   no driver delay is added. It is ``ch3_ack_tdata[24]``, an acknowledgment
   input of channel 3, which the read-back of r14 names as the worst input
