@@ -1,12 +1,14 @@
-Probes e1, e2, n1, n2 and v1: met5, hold, the east drops and the views
-======================================================================
+Probes e1 to e5, n1 to n3 and v1: met5, hold, the east drops and the views
+==========================================================================
 
 These probes judged the changes for release 1.2 before or beside its build.
 Probes e1 and e2 ran commit a9d8418's repair stage on run r18's routed
 database (``5_route.odb`` of 483e7e4, three threads each), the only routed
-database left on the machine. Probes n1 and n2 ran the tree stage on the
-placement of the release build r23 (``3_place.odb`` of a9d8418, four
-threads; r23 is called r-A in the messages of f9e2220 and d2260a1). Probe v1 timed the hand-off views of r18's routed database (one
+database left on the machine, and probes e3 and e4 ran afd53af's on the same
+database (two threads each). Probes n1 and n2 ran the tree stage on the
+placement of the build r23 (``3_place.odb`` of a9d8418, four threads;
+r23 is called r-A in the messages of f9e2220 and d2260a1), and probe n3 ran
+the tree stage on the same placement at seven threads. Probe v1 timed the hand-off views of r18's routed database (one
 thread per session).
 
 e1: the last round takes signal nets off met5
@@ -30,7 +32,13 @@ worker boundary. One net, ``u_parity/sum_q[0][56]``, broke the antenna rule
 after the route and kept it through one diode round. The probe folder held
 no antenna log of r18's route, so the stage could not tell whether the input
 had left that net over the rule already; this was not looked into further.
-FLW-0993 was not seen to fire, since no net kept met5 wire.
+FLW-0993 was not seen to fire, since no net kept met5 wire. Probe e3 ran
+the same round with afd53af (two threads), whose openings come from every
+trunk and clock port net and which marks every listed net: it gave the same
+267 shapes of 55 nets, 0 signal nets with met5 wire and 0 violations.
+Probe e5 repeated e3 at six threads to time the round: 19 minutes in all,
+of which 345 s in the first detailed route and 326 s in one antenna round
+(837 s and 802 s at three threads in e1).
 
 e2: hold in every repair round
 ------------------------------
@@ -48,9 +56,19 @@ The first repair round ran on ``5_route`` with the hold rule of a9d8418
 
 The incremental global route went through with 553 new cells, where r17's
 first round had stopped on the router's assertion with 548. The hold repair
-stopped at 0.062 ns, short of the margin, on paths whose setup it would not
-take below 0. The scan paths do not set the worst hold slack on this
-database.
+stopped at 0.062 ns, short of the margin, and the scan paths do not set the
+worst hold slack on this database. Once routed, the round gave::
+
+    eco:   after    setup   0.058 ns (TNS    0.000)  hold  0.061 ns  slow slew    31 cap   0 fanout   0  fast slew   0 cap   0
+    eco:   after    shift mode: setup   2.754 ns  hold  0.061 ns
+    eco:   detailed route violations 0, antenna nets 1, open nets 0, check_drc shorts 0
+    eco: 14:17:25 +76:55 2 signal nets with met5 wire after the routes (u_completion/net33871 u_dispatch/net34082)
+
+So a repair round leaves new signal nets on met5 for the last round to take
+off. Probe e4 repeated the round with afd53af, whose hold repair keeps the
+setup repair's 0.20 ns margin: it put in the same 140 cells, reached the
+same 0.062 ns before routing and gave the same routed figures (setup
++0.058 ns, hold 0.061 ns, the same two new nets with met5 wire).
 
 n1 and n2: the east drops
 -------------------------
@@ -98,9 +116,13 @@ Both stopped the tree stage on FLW-0927:
 
 Drops spread along a spine break the clusters that let one spine carry
 several of them, and the east half already uses 38 of the 40 spines that its
-two feeds of four splits of five spines can drive. A finer east end
-therefore needs another tree level or another fan-out there, which was not
-tried.
+two feeds of four splits of five spines can drive. Probe n3 (f605163 on a
+probe branch, seven threads) split the spines by side alone, with the drops
+at their column's x as before: the north and south drops of a column no
+longer share a spine, so each side's last spine is part full, and the east
+half needed 42 spines (37 in the outer quarter against 34), 9 splits, 3
+feeds and 2 roots (FLW-0927 again). A finer east end therefore needs another
+tree level or another fan-out there, which was not tried.
 
 The tree stage's own figures for r23, from the project's clock check with
 placement estimates on ``4_cts.odb``, are insertion 3.807 ns, skew 0.544 ns,
