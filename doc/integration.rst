@@ -481,7 +481,10 @@ the model's slack first.
 
 The worst input setup path is ``scan_in[7]`` and the worst output setup path
 ``scan_out[6]`` at every corner, and the worst output hold path is
-``ch1_tdata[74]``.
+``ch1_tdata[74]``. The model's output figures in this table come from the
+read-back before 4050e2c, which moved output setup budgets by the early
+reference arrival and output hold budgets by the late one. No build has
+read its views back with the corrected rule yet.
 
 For the chip's sign-off, time the block flat with the netlist, SPEF, SDC and
 grade files, since that is how the block itself is signed off.
