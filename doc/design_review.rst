@@ -467,7 +467,7 @@ routed database.
        the clock nets' wires out of the update. Since afd53af the hold cells
        keep the setup repair's margin (row H2).
      - r17 (first repair round), probe e2 (140 cells, the route went
-       through), r25
+       through), r23 (227, 14 and 1 cells in its three repair rounds)
    * - K2
      - The root and step limit of 370 fF is where ``clkinv_16`` reaches
        0.40 ns at ss, and the root's estimate is 358 fF.
@@ -518,7 +518,7 @@ routed database.
        worker boundary (the router stopped on such a pin with DRT-1231 in
        r6), those that broke the antenna rule and those at the input's
        violations, so they stay in. Each costs only its own wire.
-     - not run with nothing to delay; probe k2 and r25 with cells inserted
+     - not run with nothing to delay; probe k2 and r23 with cells inserted
    * - K8
      - The obstructions would be written with ``SKIP_DETAILED_ROUTE=1``
        and in the stage's checkpoint.
@@ -550,3 +550,144 @@ routed database.
      - The comment says "roughly", and the stage counts the two apart
        (3f100cf).
      - probe k0 (log)
+
+Hold, met5 and the skew stage in the build
+------------------------------------------
+
+The changes of a9d8418 (hold in every repair round with the scan paths
+timed, the last round's met5 step, the skew stage on by default) were read
+against the requirements, the plan and the changed scripts by a reader who
+had no part in them, while run r23 was building. The reading checked the
+OpenROAD behaviour that the code relies on against its source, and nothing
+was run for it. Rows H1 to H17 are its findings. The fixes are in afd53af,
+which no full build has run to its end (r25 was stopped in its route stage).
+Rows marked "not changed" say why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The met5 nets whose wire the step before had already destroyed (nets
+       at the input's violations or with a wire across a worker boundary)
+       were skipped: never marked for the global route and never given
+       guides off met5, since destroying a wire alone marks no net.
+     - serious
+     - The nets are listed before any wire is destroyed, and each is marked
+       in any case (afd53af).
+     - probes e3 and e5 (afd53af)
+   * - H2
+     - Hold repair ran with ``-setup_margin 0``, so hold cells of the third
+       round could take setup to 0 by the estimate, where routed setup
+       comes out 0.09 to 0.17 ns lower and no later round repairs it.
+     - serious
+     - Hold repair keeps the setup repair's 0.20 ns margin (afd53af).
+     - probe e4 (the same 140 cells as with a margin of 0)
+   * - H3
+     - Freeing ``scan_en`` times the scan paths with the functional
+       exceptions and leaves ``test_mode`` at 0, and the shift mode's hold
+       from the child session is printed but gates nothing.
+     - moderate
+     - Not changed. The constraints set no exception on the scan paths,
+       and sign-off times both modes at every corner and fails on a hold
+       miss in either. Reading the shift constraints as a second mode in
+       the stage was not tried.
+     - sign-off of r23 (a9d8418)
+   * - H4
+     - ``unset_case_analysis`` frees the scan paths only if the case was
+       set on the port, which the stage does not confirm.
+     - moderate
+     - Not changed. ``flow/zae.sdc`` sets the case on the port
+       ``scan_en`` itself. No check in the stage.
+     - none
+   * - H5
+     - The last round routes leaf clock nets with met5 wire again after
+       the last repair, and nothing in the stage gates their slew or skew.
+     - moderate
+     - Not changed. The project's clock check and sign-off run on the
+       final database.
+     - r23's project checks (its fourth round passed its input on)
+   * - H6
+     - The met5 openings came only from the held clock nets, and an empty
+       list fell back to the tracks and guides.
+     - moderate
+     - Openings from every trunk and clock port net, and FLW-0994 if there
+       is none (afd53af).
+     - probes e3 and e5 (267 shapes of 55 nets)
+   * - H7
+     - With the skew stage on by default, a worse routed result, an open or
+       an unrouted net (FLW-0987, FLW-0964, FLW-0962) stopped the build.
+     - moderate
+     - The stage warns and passes its input on (afd53af), with 5 ps of
+       tolerance on skew. More tree pins over a limit stay a warning
+       (FLW-0986), since the stage changes only the drop loads.
+     - not seen to fire (r23's skew stage and probe k3 improved the skew)
+   * - H8
+     - FLW-0993 stops the flow before the last round's database is written,
+       so one met5 net blocks the final stage and sign-off.
+     - moderate
+     - Not changed. A signal net on met5 breaks the plan's layer rule, and
+       the stop names the nets and writes ``5_7_eco_met5.odb``. A second
+       route of the leftover nets before the stop was not added.
+     - not seen to fire (probes e1, e3 and e5, and r23, whose rounds 2 and 3 left no such net)
+   * - H9
+     - Moving met5 guides to met3 over an SRAM, which blocks met1 to met3,
+       is the likely cause of the stall of ``ZAE_ECO_MET5=lower``, and now
+       runs in every round for the nets routed again.
+     - moderate
+     - Not changed. It concerns the few nets with met5 wire (2 in probes
+       e1 and e2, with no violation left).
+     - probes e1 and e2
+   * - H10
+     - The hold margin defaulted to 0 where the environment lacks
+       ``HOLD_SLACK_MARGIN``.
+     - minor
+     - The default is the flow's 0.1 ns (afd53af).
+     - none (the flow sets it)
+   * - H11
+     - A checkpoint write blocked met5 again with the wide openings.
+     - minor
+     - The checkpoint keeps the last round's shapes (afd53af).
+     - not run (no checkpoint is written)
+   * - H12
+     - The database that FLW-0993 writes keeps the stage's
+       ``dont_touch`` flags.
+     - minor
+     - Not changed, since it is for reading only.
+     - none
+   * - H13
+     - A comment named an issue, and the option list at the top of the
+       stage keeps growing.
+     - minor
+     - The reference is gone (afd53af). The list stays, because the stage
+       reads every option from the environment.
+     - none
+   * - H14
+     - ``ZAE_SKEW_STAGE`` is not in the skew stage's stamp, and the changed
+       hook file also restamps the global and detailed route stages.
+     - minor
+     - Not changed. A release builds from an empty folder.
+     - none
+   * - H15
+     - The skew stage judges only against its input, not against the 0.6 ns
+       target, and does not judge ``ch_clk``.
+     - minor
+     - Not changed. The project's clock check holds both clocks to the
+       targets and its miss stands in ``signoff/pending``.
+     - the pending rows
+   * - H16
+     - The slow corner's hold view may carry the aging derate.
+     - minor
+     - Not changed. Hold is worst at ff, which carries no aging, and
+       sign-off times hold with its own derates.
+     - sign-off of r23 (a9d8418)
+   * - H17
+     - A log line said "after hold repair" where no repair ran.
+     - minor
+     - It says "after the round's repair" (afd53af).
+     - none

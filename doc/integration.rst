@@ -9,19 +9,15 @@ runs on two asynchronous clocks, ``core_clk`` at 80 MHz and ``ch_clk`` at
 power, clock, reset and test it, and read its hand-off views. The behaviour
 at the ports is specified in the interface specification.
 
-This note describes main at commit b103d61, built as run r14 (record "r14:
-one build of one commit"). Run r14 is one ``make signoff`` of that commit
-from an empty build folder. Its sign-off gives SIGNOFF PASS with 29 checks
-passing, with setup +0.121 ns at ss, hold +0.083 ns at ff and clean routing,
-drc, lvs and antenna. It is the first build to reach SIGNOFF PASS in one
-``make signoff`` of one commit from an empty folder. Runs r12 and r13 passed
-in two parts of one build folder. The project's own checks still miss the
-plan's clock insertion, skew and trunk targets and its routing layer target,
-so ``make signoff`` ends with an error although sign-off passes (see What is
-open). No release has been made since release 1.0 (commit 8af2a9f, record
-"Release 1.0"), which stays as it was recorded, with SIGNOFF FAIL from an
-empty build folder (run r9). The figures below come from r14 unless the text
-names another run.
+This note describes release 1.2, the final database of run r23, one
+``make signoff`` of commit a9d8418 from an empty build folder (record
+"Release 1.2"). Its sign-off gives SIGNOFF PASS with 29 checks passing, with
+setup +0.054 ns at ss, hold +0.079 ns at ff in both modes and clean routing,
+drc, lvs and antenna. The project's own checks still miss the plan's clock
+insertion, tree transition and trunk targets, so ``make signoff`` ends with
+an error although sign-off passes (see What is open). Where a section gives
+figures of an earlier run (r14, run of commit b103d61, or release 1.1), it
+names that run; those sections were not measured again on release 1.2.
 
 Outline
 -------
@@ -255,28 +251,28 @@ typical-only views and are estimates. Each Liberty view also carries the
 insertion of its corner as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on both clock pins, for your clock tree tool.
 
-With the inverter trunk of the plan's clock section, release 1.1's final
-database gives these figures in the project's clock check, with sign-off's
-extraction of each corner (record "Release 1.1"; the tree of release 1.1 is
-that of run r18). The views of release 1.1 carry them.
+With the inverter trunk of the plan's clock section and the skew stage
+after routing, release 1.2's final database gives these figures in the
+project's clock check, with sign-off's extraction of each corner (record
+"Release 1.2"). The views of release 1.2 carry them.
 
-.. list-table:: Insertion delay and skew, release 1.1
+.. list-table:: Insertion delay and skew, release 1.2
    :header-rows: 1
 
    * - Figure
      - ``core_clk``
      - ``ch_clk``
    * - Latest arrival at a register or SRAM clock pin, ss
-     - 4.116 ns (target 4.0 ns)
+     - 4.110 ns (target 4.0 ns)
      - 1.651 ns
    * - Skew over every register and SRAM clock pin, ss
-     - 1.035 ns (target 0.6 ns)
-     - 0.307 ns
+     - 0.667 ns (target 0.6 ns)
+     - 0.308 ns
    * - Latest arrival and skew, tt
-     - 2.257 ns and 0.545 ns
+     - 2.254 ns and 0.376 ns
      - 0.881 ns and 0.142 ns
    * - Latest arrival and skew, ff
-     - 1.519 ns and 0.358 ns
+     - 1.518 ns and 0.240 ns
      - 0.589 ns and 0.092 ns
 
 Resets
@@ -435,27 +431,26 @@ their transitions, so that your own driver delay is not counted twice. Note
 these limits of the models:
 
 - A clock to output arc gives the late time only. For hold at your side of
-  the outputs, the earliest time is lower (in the header: 4.147 ns for
-  ``core_clk`` and 2.052 ns for ``ch_clk`` at ss).
+  the outputs, the earliest time is lower (in the header of release 1.2:
+  3.890 ns for ``core_clk`` and 1.953 ns for ``ch_clk`` at ss).
 - The clock to output arcs begin at the block's clock pin, so you must
   count each output budget from the reference pin's clock arrival yourself,
   as flat timing does: the late arrival for setup and the early one for
   hold. The model's header gives both. The model also counts the SDC's
-  0.020 pF output load twice, so its output setup is about 0.02 ns
-  pessimistic at ``scan_out[6]`` at ss (probe v1, on r18's routed database:
-  -0.043 ns against -0.022 ns flat).
-- At ff, the worst input misses hold by 9 ps in the model (8 ps flat) when
+  0.020 pF output load twice, so its output setup is 6 to 12 ps
+  pessimistic at ``scan_out[6]`` (release 1.2: 0.074 ns against 0.086 ns
+  flat at ss).
+- At ff, the worst input misses hold by 7 ps in the model (6 ps flat) when
   no driver delay is added. It is ``ch3_ack_tdata[24]``, an acknowledgment
-  input of channel 3, which the read-back of r14 names as the worst input
-  hold path at every corner. Your driver and wire must add at least 9 ps
-  there. With the SDC's ``buf_2`` drivers, sign-off holds that input at
-  +0.085 ns at ff.
+  input of channel 3. Your driver and wire must add at least 7 ps there.
+  With the SDC's ``buf_2`` drivers, sign-off holds the channel 3
+  acknowledgment inputs at +0.079 ns at ff (release 1.2).
 
 The read-back timed each model against the SDC's port budgets and compared it
 with flat timing of the routed block without input drivers. Each cell gives
 the model's slack first.
 
-.. list-table:: Worst port slack of run r14 (ns), model and flat
+.. list-table:: Worst port slack of release 1.2 (ns), model and flat
    :header-rows: 1
 
    * - Corner
@@ -464,27 +459,28 @@ the model's slack first.
      - Output setup
      - Output hold
    * - ss
-     - 0.278 and 0.278
-     - 0.071 and 0.071
-     - -0.076 and 0.133
-     - 0.921 and 0.732
+     - 0.300 and 0.300
+     - 0.089 and 0.090
+     - 0.074 and 0.086
+     - 1.126 and 0.762
    * - tt
-     - 3.132 and 3.132
-     - 0.027 and 0.028
-     - 2.960 and 3.049
-     - 0.438 and 0.353
+     - 3.143 and 3.143
+     - 0.034 and 0.035
+     - 2.998 and 3.006
+     - 0.528 and 0.373
    * - ff
-     - 4.243 and 4.244
-     - -0.009 and -0.008
-     - 4.118 and 4.174
-     - 0.270 and 0.212
+     - 4.250 and 4.250
+     - -0.007 and -0.006
+     - 4.116 and 4.122
+     - 0.331 and 0.226
 
 The worst input setup path is ``scan_in[7]`` and the worst output setup path
 ``scan_out[6]`` at every corner, and the worst output hold path is
-``ch1_tdata[74]``. The model's output figures in this table come from the
-read-back before 4050e2c, which moved output setup budgets by the early
-reference arrival and output hold budgets by the late one. No build has
-read its views back with the corrected rule yet.
+``ch1_tdata[96]`` at ss and tt. The output figures are the read-back of
+4050e2c on release 1.2's views, run after its build. The build's own
+read-back, with the earlier rule, gave -0.096 ns for output setup at ss.
+The model's output hold is optimistic by up to 0.36 ns, since its arcs give
+the late time only (first item above).
 
 For the chip's sign-off, time the block flat with the netlist, SPEF, SDC and
 grade files, since that is how the block itself is signed off.
@@ -492,47 +488,42 @@ grade files, since that is how the block itself is signed off.
 What is open
 ------------
 
-Run r14 passes sign-off, and ``signoff/pending`` holds no sign-off item. The
-project's own checks miss five targets of the plan, so ``make signoff`` ends
-with an error. Each miss has one row in ``signoff/pending`` with a key that
-begins with ``own:``. Sign-off reads only the keys under its own name and
-ignores these rows. The attempts made on each target are listed under Known
-gaps in the Langen-ZAE overview.
+Release 1.2 (run r23, commit a9d8418) passes sign-off, and
+``signoff/pending`` holds no sign-off item. The project's own checks miss
+four targets of the plan, so ``make signoff`` ends with an error. Each miss
+has one row in ``signoff/pending`` with a key that begins with ``own:``.
+Sign-off reads only the keys under its own name and ignores these rows. The
+attempts made on each target are listed in those rows.
 
-.. list-table:: Targets missed in run r14, project checks
+.. list-table:: Targets missed in release 1.2, project checks
    :header-rows: 1
 
    * - Target
      - Limit
-     - r14
+     - Release 1.2
    * - ``core_clk`` insertion at ss, latest register or SRAM clock pin
      - 4.0 ns
-     - 4.411 ns
+     - 4.110 ns
    * - ``core_clk`` skew at ss over every register and SRAM clock pin
      - 0.6 ns
-     - 0.991 ns
+     - 0.667 ns
    * - Transition at the ``core_clk`` tree buffers, ss
      - 0.40 ns
-     - 403 pins over, worst 0.619 ns at a trunk buffer
+     - 45 pins over, worst 0.560 ns at the gate copies and leaf buffers
+       of the drops of column 14 south
    * - Trunks on met4 and met5 at double width (trunk report)
      - no problems
-     - 8,832 problems, each a trunk piece on met1 to met3
-   * - Signal wire on met5
-     - none
-     - 10 signal nets
+     - 12,517 problems, each a trunk piece on met1 to met3
 
-Balance your tree against the port registers' mean arrival given under
-Clocks. The port skew itself (0.316 ns) meets sign-off's 0.5 ns. Every leaf
-clock pin meets 0.22 ns at ss (worst 0.214 ns) and 150 ps at tt (worst
-126 ps), and the utilization of 46.07% meets the plan's 45% within 2 points.
-The abstract shows met5 as used inside the block, so route no wire of yours
-over it.
+No signal net has met5 wire. Balance your tree against the port registers'
+mean arrival given under Clocks. The port skew itself (0.203 ns) meets
+sign-off's 0.5 ns. Every leaf clock pin meets 0.22 ns at ss (worst 0.192 ns)
+and 150 ps at tt (worst 113.8 ps), and the utilization of 46.21% meets the
+plan's 45% within 2 points. The abstract shows met5 as used inside the
+block, so route no wire of yours over it.
 
-The block is not released. Release 1.0 is still the only release, and no
-release has been made from r14.
-
-The input hold of the models at ff without a driver and their output setup
-at ss, both under Reading the timing models, are open as well.
+The input hold of the models at ff without a driver, under Reading the
+timing models, is open as well.
 
 The capture cycle of scan (``scan_en`` at 0 with ``test_mode`` at 1) is not a
 timed mode.

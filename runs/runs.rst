@@ -464,7 +464,11 @@ macro area over the core area).
        during placement and to 8a6de06 and b504147 during the route stage,
        each before any stage that reads the changed file. All four repair
        rounds ran (the third repeated once on RSZ-0074, FLW-0991; the
-       fourth passed its input on). Sign-off: SIGNOFF PASS zae: 29 passed; not applicable: frozen, rebuilt, levels, faults, record (signoff run 11:48 to 12:30; setup +0.147 ns on core_clk and +0.094 ns at scan_out[6] at ss, hold +0.049 ns at ff, 187.6 mW)
+       fourth passed its input on). Sign-off: SIGNOFF PASS, 29 passed
+       (11:48 to 12:30; setup +0.147 ns on core_clk and +0.094 ns at
+       scan_out[6] at ss, hold +0.049 ns at ff, 187.6 mW); its project
+       checks had not finished when it was recorded, and its folder was
+       not kept
      - +0.147
      -
      -
@@ -473,11 +477,81 @@ macro area over the core area).
      - 0 (sign-off routing and drc)
      -
      -
+   * - e1 to e5
+     - a9d8418's (e1, e2) and afd53af's (e3 to e5) repair rounds on r18's routed database: the last round took 2 signal nets off met5 with 0 violations; a first round put in 140 hold cells and left 2 new met5 nets
+     - +0.058 (own timing, e2 and e4 after routing)
+     - 
+     - 0.000
+     - +0.061 (own timing)
+     - 0
+     - 0 (router)
+     - 
+     - 
+   * - n1 to n3
+     - tree stage on r23's placement with the east drops moved or the spines split by side: FLW-0927 (the east half needs more than 40 spines)
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - v1
+     - views of r18's routed database: the read-back's output budgets moved by the wrong reference arrival (4050e2c)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r23
+     - release 1.2: a9d8418 from an empty folder, 13:02 to 17:34, seven threads; SIGNOFF PASS, project checks miss insertion 4.110 ns, skew 0.667 ns, 45 tree pins and the trunk report (12,517); no signal net on met5
+     - +0.054
+     - +0.086 (``scan_out[6]``)
+     - 0.000
+     - +0.079 at ff, both modes
+     - 0
+     - 0 (sign-off routing and drc)
+     - 63,900 placed (sign-off)
+     - 46.21%
+   * - r24
+     - a9d8418 with ``ZAE_SKEW_STAGE=0`` from an empty folder, stopped in global placement once the review asked for fixes
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r25
+     - afd53af from an empty folder, stopped after global routing because it could not finish in time; placement equal to r23's
+     - not timed
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+   * - k3
+     - afd53af's skew stage on r23's route stage without the 3.9 ns cap (``ZAE_SKEW_CAP=4.2``): skew 1.028 to 0.429 ns routed, 3,306 cells; then its repair rounds
+     - +0.107 after its second round (own timing)
+     - 
+     - 
+     - +0.060 (own timing)
+     - 
+     - 0 (router)
+     - 
+     - 
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
 trunks", "Trunk probes t1 to t13", "r2: first routed block and whole sign-off
-run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", "r12: clock delay on the early port registers", "r13: met5 guides and chain heads", "Probes c1, b2 and g3: diodes and met5 at global routing", "r14: one build of one commit" (with probes h1 to h3), "Probes i0 to i2: the inverter trunk at the tree stage", "Probes k0, k1 and d1, and run r16: skew stage and trunk rows", "r15 to r18: the inverter trunk in full builds", "Probes f1 to f3, a1 to a7 and k2: r18 finished, a fourth round, the global router's assertion, and the skew stage with its cells apart", "Release 1.1" (r22), and "Project checks seen to fail".
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", "r12: clock delay on the early port registers", "r13: met5 guides and chain heads", "Probes c1, b2 and g3: diodes and met5 at global routing", "r14: one build of one commit" (with probes h1 to h3), "Probes i0 to i2: the inverter trunk at the tree stage", "Probes k0, k1 and d1, and run r16: skew stage and trunk rows", "r15 to r18: the inverter trunk in full builds", "Probes f1 to f3, a1 to a7 and k2: r18 finished, a fourth round, the global router's assertion, and the skew stage with its cells apart", "Release 1.1" (r22), "Probes e1 to e5, n1 to n3 and v1: met5, hold, the east drops and the views", "r23 to r25 and probe k3: the skew stage in a full build", "Release 1.2" (r23), and "Project checks seen to fail".
 
 Project history
 ---------------

@@ -23,17 +23,17 @@ zae,bench_len64_off1_beats_per_kcycle,999
 zae,bench_len64_off2_beats_per_kcycle,999
 zae,bench_len64_off3_beats_per_kcycle,999
 zae,bench_one_zone_beats_per_kcycle,999
-zae,cell_area_um2,964513
+zae,cell_area_um2,983890
 zae,core_area_um2,7.50351e+06
 zae,die_area_um2,7.65e+06
 zae,die_aspect,3.26797
 zae,excepted_endpoints,5824
 zae,exceptions,20
-zae,hold_slack_ns,0.048936
+zae,hold_slack_ns,0.078956
 zae,max_delays_ns,16.764
 zae,period_ns,12.5
-zae,power_mw,187.571
-zae,setup_slack_ns,0.106171
+zae,power_mw,195.29
+zae,setup_slack_ns,0.05416
 zae,synth_cells,38341
 zae,timed_endpoints,88226
-zae,wire_length_um,5.73858e+06
+zae,wire_length_um,5.76295e+06
