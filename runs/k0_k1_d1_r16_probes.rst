@@ -178,8 +178,7 @@ About 9,100 of the pieces and 114 mm of met1 to met3 are on the drop nets.
 A drop net runs vertically on met4 from its drop cell, but its leaf buffers
 and gate copies sit at the centres of their registers, up to half a drop
 column (about 170 um) to either side, so the router reaches them on met3.
-Seating the leaves and gate copies under the drop's met4 line, the issue's
-suggestion, would move that wire into the leaf nets, which are not trunk,
+Seating the leaves and gate copies under the drop's met4 line would move that wire into the leaf nets, which are not trunk,
 but each leaf net would then carry up to about 35 fF more against its 60 fF
 limit, so it needs more drop columns than the 15 of the tree stage. It was
 not tried.

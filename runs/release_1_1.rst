@@ -65,9 +65,9 @@ clock nets' wires are kept out of the incremental global route's update
 RSZ-0074 retry and the fourth round are in. A build of main from an empty
 folder (r21) was still running when this release was recorded.
 
-``signoff run signoff/zae.toml --release`` was not run: the issue asks for
-it only if nothing is open, and the five ``own:`` rows of
-``signoff/pending`` are open.
+``signoff run signoff/zae.toml --release`` was not run, because its bars
+allow nothing open and the five ``own:`` rows of ``signoff/pending`` are
+open.
 
 Verdict
 -------
