@@ -116,12 +116,12 @@ Both stopped the tree stage on FLW-0927:
 
 Drops spread along a spine break the clusters that let one spine carry
 several of them, and the east half already uses 38 of the 40 spines that its
-two feeds of four splits of five spines can drive. Probe n3 (f605163 on a
-probe branch, seven threads) split the spines by side alone, with the drops
-at their column's x as before: the north and south drops of a column no
-longer share a spine, so each side's last spine is part full, and the east
-half needed 42 spines (37 in the outer quarter against 34), 9 splits, 3
-feeds and 2 roots (FLW-0927 again). A finer east end therefore needs another
+two feeds of four splits of five spines can drive. Probe n3 (seven threads)
+ran a9d8418's tree stage with only the spine split of c7249c0, a change that
+was not committed: the north and south drops of a column no longer share a
+spine, so each side's last spine is part full, and the east half needed 42
+spines (37 in the outer quarter against 34), 9 splits, 3 feeds and 2 roots
+(FLW-0927 again). A finer east end therefore needs another
 tree level or another fan-out there, which was not tried.
 
 The tree stage's own figures for r23, from the project's clock check with
