@@ -142,7 +142,7 @@ it in the same folder:
      -
 
 No signal net had met5 wire after the third round. The chain ran in a copy
-of r23's folder, so it is a probe and not a release. K3SIGNOFF It shows that the cap, not the delay cells,
+of r23's folder, so it is a probe and not a release. It shows that the cap, not the delay cells,
 held r23's skew over the 0.6 ns target, and that the repair rounds can take
 the setup that the uncapped stage costs back within two rounds. The cap is
 still 3.9 ns by default.
