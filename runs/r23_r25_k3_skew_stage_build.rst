@@ -142,7 +142,27 @@ it in the same folder:
      -
 
 No signal net had met5 wire after the third round. The chain ran in a copy
-of r23's folder, so it is a probe and not a release. It shows that the cap, not the delay cells,
-held r23's skew over the 0.6 ns target, and that the repair rounds can take
-the setup that the uncapped stage costs back within two rounds. The cap is
-still 3.9 ns by default.
+of r23's folder, so it is a probe and not a release. The final stage, views
+and ``make signoff`` (without ``--record``, 17:43 to 18:22) then ran on it
+from afd53af's clone, and the project's clock check gave::
+
+    check_clock_tree: func ss_100C_1v60: core_clk 15463 sinks, insertion 4.141 ns, skew 0.429 ns, 0 leaf pins over 0.22 ns
+    func ss_100C_1v60 core_clk: 9 buffer pins over 0.40 ns, worst 0.564 ns at zleaf_core_d14s_9/A
+    func ss_100C_1v60 core_clk: 36 gate pins over 0.40 ns, worst 0.563 ns at u_stage1/u_pair_gate/u_cell_zc7/CLK
+
+Sign-off passed 29 checks, with setup +0.195 ns on ``core_clk`` and
++0.109 ns at ``scan_out[6]`` at ss, hold +0.079 ns at ff, port skew
+0.244 ns and IR drop 1.157%, and failed ``record`` only::
+
+    FAIL  record       38 of 40 items passed, 0 s
+            fail cell_area_um2: 9.9794e+05, recorded as 9.6451e+05 (within 1.93e+04)
+            fail power_mw: 201.36, recorded as 187.57 (within 3.75)
+    SIGNOFF FAIL zae (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The clone's ``runs/signoff.csv`` was still release 1.1's. Against release
+1.2's record (195.29 mW) the 3,306 delay cells still cost 6.1 mW, over the
+2% that the record allows, so a build with the cap lifted needs a new
+record. The probe shows that the cap, not the delay cells, held r23's skew
+over the 0.6 ns target, and that the repair rounds take back the setup that
+the uncapped stage costs within two rounds. The cap is still 3.9 ns by
+default, and no build from an empty folder has run without it.

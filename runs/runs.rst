@@ -538,8 +538,8 @@ macro area over the core area).
      - 
      - 
    * - k3
-     - afd53af's skew stage on r23's route stage without the 3.9 ns cap (``ZAE_SKEW_CAP=4.2``): skew 1.028 to 0.429 ns routed, 3,306 cells; then its repair rounds
-     - +0.107 after its second round (own timing)
+     - afd53af's skew stage on r23's route stage without the 3.9 ns cap (``ZAE_SKEW_CAP=4.2``): skew 1.028 to 0.429 ns routed, 3,306 cells; then its repair rounds, final stage and sign-off in the copied folder: 29 passed, record failed (201.4 mW), project check skew 0.429 ns, insertion 4.141 ns
+     - +0.195 (sign-off)
      - 
      - 
      - +0.060 (own timing)
