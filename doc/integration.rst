@@ -295,8 +295,10 @@ block through a two-flop synchronizer, so you may release it at any time.
        and overlap
    * - While in reset
      - ``cmd_tready`` and ``wdata_tready`` are low during a core reset,
-       ``chN_ack_tready`` during either reset, ``cpl_tvalid`` during a core
-       reset and ``chN_tvalid`` during a channel reset
+       ``chN_ack_tready`` during a channel reset and from the fourth
+       ``ch_clk`` edge after ``core_rst_n`` falls, ``cpl_tvalid`` during a
+       core reset and ``chN_tvalid`` during a channel reset. The interface
+       specification gives the edges after each release
    * - Channel reset
      - Each channel controller must drop the acknowledgments that it owes
        when ``ch_rst_n`` is asserted, since that reset clears the block's

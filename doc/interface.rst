@@ -203,13 +203,16 @@ holds one of four open slots.
      - FULL
      - No change, status OK (UNCONFIGURED: ZONE_STATE)
 
+An APPEND is judged in this order: MALFORMED, ZONE_STATE, OVERRUN, then the
+rows that need a slot.
+
 An append that brings the write pointer exactly to the capacity finishes the
 zone. Its last stripe is closed short, as by FINISH. The LBAs that a short
 close skips are never written. An offset therefore always gives the stripe,
 unit position and die of its data.
 
 An accepted append gets the LBAs from ``base + wp`` to ``base + wp + units -
-1``, and the write pointer moves on by ``units`` in the cycle in which the
+1``, modulo 2^32, and the write pointer moves on by ``units`` in the cycle in which the
 command is accepted. Two appends to one zone in consecutive cycles get
 consecutive ranges in command order. A zone's slot is returned when its zone
 is no longer open, its parity drain has ended and every one of its
@@ -269,8 +272,8 @@ data, and the descriptor of the unit that it ends.
 The generation starts at 0 after a channel reset and steps by one (modulo 4)
 at every core reset. An acknowledgment whose generation differs from the
 current one is accepted and dropped. After a core reset each channel starts
-no new unit until every unit that it sent earlier with the new generation
-value has been acknowledged. The channels wait independently.
+no new unit until every complete unit that it sent earlier with the new
+generation value has been acknowledged. The channels wait independently.
 
 Completions
 -----------
@@ -310,7 +313,8 @@ Every command gets exactly one completion.
        program
    * - 2
      - FRAMING
-     - ``wdata_tlast`` did not match the append's length; data written as counted
+     - ``wdata_tlast`` did not match the length of an accepted append, whose
+       data is written as counted
    * - 3
      - MALFORMED
      - Unknown opcode, reserved bit set or zero capacity
@@ -336,9 +340,11 @@ the command). The committed pointer moves over whole closed stripes, in stripe
 order. A stripe closes when all its units, parity included, are acknowledged
 or have failed. Completions of one slot leave in command order. Slots with
 completions ready are served in turn, so one zone never waits on another
-zone's stripe. Every other completion (errors, and commands on zones without a
-slot) leaves as soon as the port is free, and can overtake completions of
-earlier commands.
+zone's stripe. Every other completion (errors, commands on zones without a
+slot, and a CLOSE or FINISH of a zone that is not OPEN but still holds its
+draining slot) leaves once its command has been decided and the port is
+free, and can overtake completions of earlier commands. Commands are decided
+in order, so such a completion can wait for the data of earlier appends.
 
 Once the last unit of a stripe is acknowledged, and every earlier stripe of its
 zone has closed, the stripe's first completion appears on ``cpl_`` within 7
@@ -372,7 +378,8 @@ Where requests meet
        zone
      - Unit 0 takes its channel only after the drain has taken its own
        channel, and then follows the drain row by row
-   * - Full completion ring (64 entries for a slot)
+   * - Full completion ring (64 entries for a slot, besides the completion
+       offered on ``cpl_``)
      - The command that needs an entry waits, and commands behind it wait too
    * - Full staging FIFO
      - The unit's next beat waits, and ``wdata_tready`` falls when the
@@ -393,8 +400,13 @@ crossing FIFOs in both directions and the handshake that ends it.
 
 While the logic behind a port is in reset or is being flushed, its ready
 output is low: ``cmd_tready`` and ``wdata_tready`` during a core reset,
-``chN_ack_tready`` during either reset, ``cpl_tvalid`` is low during a core
-reset and ``chN_tvalid`` during a channel reset.
+``chN_ack_tready`` during a channel reset, ``cpl_tvalid`` is low during a core
+reset and ``chN_tvalid`` during a channel reset. The channel side sees a core
+reset through a synchronizer, so ``chN_ack_tready`` falls by the fourth
+``ch_clk`` edge after ``core_rst_n`` falls, and acknowledgments taken before
+then are dropped. After ``core_rst_n`` rises, ``cmd_tready`` and
+``wdata_tready`` stay low until the fifth ``core_clk`` edge, and a command
+offered from the rise is accepted at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -408,8 +420,8 @@ reset and ``chN_tvalid`` during a channel reset.
        beat once the channel accepts it. A beat already offered when the
        reset comes stays offered, with the old generation, until it is taken.
        The generation steps by one. Each channel sends nothing new until every
-       unit that it sent earlier with the new generation value has been
-       acknowledged. Acknowledgments of
+       complete unit that it sent earlier with the new generation value has
+       been acknowledged. Acknowledgments of
        units sent before the reset are dropped. Pending completions are not
        sent.
    * - ``ch_rst_n`` alone
@@ -423,4 +435,6 @@ reset and ``chN_tvalid`` during a channel reset.
        next units follow as usual. The channel controllers must drop the
        acknowledgments that they owe at ``ch_rst_n``.
    * - both
-     - As for a core reset, with the generation at 0
+     - As for a core reset, with the generation at 0 when ``core_rst_n``
+       falls more than one ``ch_clk`` period before ``ch_rst_n`` rises. With
+       less overlap the synchronizers decide between 0 and 1

@@ -270,8 +270,8 @@ and the outstanding counts are reset by ``ch_rst_n`` only, so a transfer
 already offered on ``chN_`` is never withdrawn. A unit cut short by a core
 reset ends with an abort beat. The generation steps at each core reset, and
 acknowledgments of another generation are dropped before they enter the
-FIFO. Each channel counts the units it has sent and not yet seen acknowledged,
-for each generation value, and after a core reset starts no new unit until
+FIFO. Each channel counts the complete units it has sent and not yet seen
+acknowledged, for each generation value, and after a core reset starts no new unit until
 the new value's count is zero. This keeps a late acknowledgment from four
 resets ago from being counted against a new unit. The channel controllers
 must drop the acknowledgments they owe at ``ch_rst_n``, since that reset
@@ -636,7 +636,7 @@ Sizes and margins
      - 5 mW per 512x32 and 3 mW per 256x32 macro, about 15 mV with 55 met5
        straps per net fed from both ends
    * - Ring
-     - 64 entries per slot
+     - 64 entries per slot, besides the completion offered on ``cpl_``
      - A slot with 64 completions waiting holds its next command
    * - Stripe window
      - 4 stripes per slot
