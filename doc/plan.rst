@@ -262,8 +262,10 @@ FIFO pointers have no asynchronous reset. A reading side that is held by
 either reset flushes, copying the synchronized write pointer into its read
 pointer. A writing side writes only while neither it nor the reading side is
 held or flushing, so nothing written can be lost to a flush that ends later.
-A writing side clears its pointer only while both domains are in reset, which
-covers power-up.
+While it is held, a writing side loads its Gray pointer from its binary
+pointer, bounded to the legal values. The reading side flushes over the whole
+hold, so after any reset, in any order and overlap, both sides agree. A
+writing side also clears its pointer while both domains are in reset.
 
 The channel-side output register, its unit-in-progress flag, the generation
 and the outstanding counts are reset by ``ch_rst_n`` only, so a transfer

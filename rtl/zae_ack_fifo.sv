@@ -102,10 +102,14 @@ module zae_ack_fifo (
     assign entry[i] = word;
   end
 
+  // Rebuild the Gray copy from the pointer in every hold, so that the two
+  // agree after power-up whatever the order of the resets
   always_ff @(posedge ch_clk) begin
     if (write_clear) begin
       write_pointer <= '0;
       write_gray    <= '0;
+    end else if (write_hold) begin
+      write_gray <= to_gray(write_pointer);
     end else if (keep) begin
       write_pointer <= write_pointer + 1'b1;
       write_gray    <= to_gray(write_pointer + 1'b1);

@@ -67,6 +67,10 @@ module zae_stage_fifo #(
     return (value < pointer_t'(DEPTH)) ? value + pointer_t'(DEPTH) : value - pointer_t'(DEPTH);
   endfunction
 
+  function automatic pointer_t bounded(pointer_t value);
+    return (int'(value) < CODES) ? value : '0;
+  endfunction
+
   function automatic logic [SW-1:0] slot_of(pointer_t value);
     return (value < pointer_t'(DEPTH)) ? value[SW-1:0] : SW'(value - pointer_t'(DEPTH));
   endfunction
@@ -149,11 +153,17 @@ module zae_stage_fifo #(
   end
 
   // The write pointer has no asynchronous reset, because clearing it while
-  // the channel side runs could show that side a false pointer.
+  // the channel side runs could show that side a false pointer. Each hold
+  // rebuilds the Gray copy from the pointer instead, which makes the two
+  // agree after power-up whatever the order of the resets. The reading side
+  // flushes over the whole hold, so it never acts on that change.
   always_ff @(posedge core_clk) begin
     if (write_clear) begin
       write_pointer <= '0;
       write_gray    <= GRAY_ZERO;
+    end else if (write_hold) begin
+      write_pointer <= bounded(write_pointer);
+      write_gray    <= to_gray(bounded(write_pointer));
     end else if (write_entry) begin
       write_pointer <= next_pointer(write_pointer);
       write_gray    <= to_gray(next_pointer(write_pointer));
@@ -176,6 +186,7 @@ module zae_stage_fifo #(
   logic               load_beat;
   logic               pop;
   logic               in_unit;
+  logic               abort_owed;
   logic               out_valid;
   logic [127:0]       out_data;
   logic               out_last;
@@ -213,10 +224,12 @@ module zae_stage_fifo #(
   assign beat_user    = {beat_first, 1'b0, generation, head[USER_LO+27:USER_LO]};
   assign beat_present = !read_flush && !empty;
 
-  // Drop any beat that arrives outside a unit
+  // Drop any beat that arrives outside a unit. A unit cut by a core reset
+  // owes its abort beat until the channel takes it, and nothing is loaded
+  // ahead of that beat, however long after the reset the channel is ready.
   assign stray     = beat_present && !in_unit && !beat_first;
-  assign can_load  = beat_present && (in_unit || (beat_first && start_ok));
-  assign can_abort = in_unit && core_reset;
+  assign can_abort = in_unit && (core_reset || abort_owed);
+  assign can_load  = beat_present && !can_abort && (in_unit || (beat_first && start_ok));
   assign load_data = can_abort ? '0 : beat_data;
   assign take      = !out_valid || ch_tready;
   assign load_beat = take && can_load;
@@ -260,6 +273,17 @@ module zae_stage_fifo #(
       end else begin
         out_valid <= 1'b0;
       end
+    end
+  end
+
+  // Remember an abort owed to a unit in progress
+  always_ff @(posedge ch_clk or negedge ch_rst_n) begin
+    if (!ch_rst_n) begin
+      abort_owed <= 1'b0;
+    end else if (take && can_abort) begin
+      abort_owed <= 1'b0;
+    end else if (in_unit && core_reset) begin
+      abort_owed <= 1'b1;
     end
   end
 
