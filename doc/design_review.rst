@@ -126,8 +126,11 @@ plan later added the rows S1 to S6.
        drain, which waits behind B's. Intake hangs.
      - serious
      - The parity engine takes a beat of unit 0 only after its slot's drain
-       has read that row, so unit 0 cannot hold a channel before its drain
-       has taken its own.
+       has read that row, and reads one drain at a time, so a unit 0 that
+       holds a channel waits only on the drain being read, which needs
+       another channel. A drain starts only when neither the open data unit
+       nor the next one is on its channel, and the drain that unit 0 at the
+       head waits for starts first.
      - ``review``
    * - S3
      - A core reset and then a channel reset bring the generation back to a

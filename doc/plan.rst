@@ -173,15 +173,29 @@ that would hit the busy group waits one cycle and then runs in the opposite
 phase at one beat a cycle. A read and a write of one group in one cycle never
 meet on a row, because they are two beats apart.
 
-The drain of a slot starts once unit 14 has written its last row, or at a
-seal with at least one data unit, and sends 256 beats to the parity die. Drains
-run one at a time in the order in which they were queued. Unit 0 of the next
-stripe reads nothing, so it follows the drain row by row: the parity engine
-takes beat ``i`` of unit 0 only once the drain has read beat ``i``. The next
-stripe starts while the drain runs, and intake waits only where unit 0 catches
-up with a drain that a busy channel holds back. Because unit 0 cannot pass its
-slot's drain, it never holds a channel before that drain has taken its own, so
-queued drains cannot wait on a unit 0 that waits on them.
+The drain of a slot is queued once unit 14 has written its last row, or at a
+seal with at least one data unit, and sends 256 beats to the parity die. One
+drain is read at a time, and a drain that has read its first row runs to its
+end. Data beats reach the dispatch a few cycles ahead of drain beats, so a
+drain that started while a data unit of its channel was open or next would
+wait for that whole unit and hold back every drain queued behind it. A queued
+drain therefore starts only when neither the open data unit nor the next one
+is on its channel. Across the last beat of a unit or a seal token the next
+unit is not yet known, and the drain waits one cycle. Of the drains that may
+start, the one whose unit 0 waits at the head of the tagged stream goes
+first, and otherwise the oldest.
+
+Unit 0 of the next stripe reads nothing, so it follows the drain row by row:
+the parity engine takes beat ``i`` of unit 0 only once the drain has read beat
+``i``. The next stripe starts while the drain runs, and intake waits only
+where unit 0 catches up with its drain.
+
+Queued drains cannot wait on a unit 0 that waits on them. Unit 0 takes no
+beat before its slot's drain has read row 0, and only one drain is read at a
+time, so a unit 0 that holds a channel waits only on the drain being read,
+whose parity goes to another channel. A drain starts only after the previous
+one has read all 256 rows, and far fewer beats fit between the parity engine
+and the dispatch, so every earlier parity unit holds its channel by then.
 
 The two ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros form the completion ring,
 64 bits by 256 entries, 64 entries per slot. Port 0 writes an entry when the
@@ -352,10 +366,13 @@ any append length and zone order.
      - The seal token takes one slot of the tagged stream
    * - Stripe end, other zone's data next
      - 0
-     - The drain reads the idle group and writes another FIFO
-   * - Stripe end, same zone next
+     - The drain reads the idle group and writes another FIFO. If that data
+       is on the parity's channel, the drain starts with the first later unit
+       on another channel
+   * - Unit 0 reaches the head before its drain has started (stripe end with
+       the same zone next, or a drain held back as above)
      - about 5
-     - Unit 0 waits until the drain has read row 0
+     - The drain starts first, and unit 0 waits until it has read row 0
 
 A single zone loses about 5 cycles a stripe, about 999 beats per 1000 cycles.
 Its floor, if the drain did not overlap the next stripe, would be 15/16 (the

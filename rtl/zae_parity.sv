@@ -55,7 +55,6 @@ module zae_parity
   } tagged_t;
 
   typedef struct packed {
-    logic [1:0]          slot;
     logic [3:0]          zone;
     logic [STRIPE_W-1:0] stripe;
     logic                seal;
@@ -79,15 +78,28 @@ module zae_parity
   logic    seal_clash;
   logic    push;
   drain_t  push_entry;
+  logic    data_open;
+  logic [1:0] data_channel;
 
-  // Drain queue and read side
-  drain_t     queue [SLOTS];
-  logic [1:0] queue_wr;
-  logic [1:0] queue_rd;
-  logic [2:0] queue_count;
+  // Pending drains, one a slot, and the drain being read
+  drain_t     pending [SLOTS];
   logic [SLOTS-1:0] drain_pending;
+  logic [SLOTS-1:0] drain_older [SLOTS];
+  logic [SLOTS-1:0] candidate;
+  logic [SLOTS-1:0] eligible;
+  logic [SLOTS-1:0] oldest;
+  logic [SLOTS-1:0] pick;
+  logic       head_waits;
+  logic       pick_open;
+  logic       push_direct;
+  logic [1:0] pick_slot;
   drain_t     drain;
-  logic       drain_active;
+  logic [1:0] drain_slot;
+  logic       drain_valid;
+  logic       drain_fresh;
+  logic       drain_blocked;
+  logic       drain_yield;
+  logic       drain_release;
   logic [7:0] drain_beat;
   logic       drain_group;
   logic       group_busy;
@@ -197,11 +209,9 @@ module zae_parity
   // Hold unit 0 behind its own slot's drain
   // A unit 0 beat overwrites its row without reading it, so it may go only
   // once the pending drain of the slot has issued the read of that beat.
-  assign drain        = queue[queue_rd];
-  assign drain_active = queue_count != 3'd0;
   assign head_unit0   = head.unit == 4'd0;
   assign unit0_clear  = !drain_pending[head.slot]
-                     || (drain_active && drain.slot == head.slot && head.beat < drain_beat);
+                     || (drain_valid && drain_slot == head.slot && head.beat < drain_beat);
   assign db_space     = !db_valid || db_ready;
   assign beat_issue   = head_valid && !head.seal && db_space && (!head_unit0 || unit0_clear);
 
@@ -214,19 +224,86 @@ module zae_parity
   assign pb_space     = pb_used < PB_CREDITS || pb_pop;
   assign drain_group  = drain_beat[0];
   assign group_busy   = beat_issue && head.beat[0] == drain_group;
-  assign drain_go     = drain_active && pb_space && !group_busy;
+  assign drain_go     = drain_valid && !drain_blocked && !drain_yield && pb_space && !group_busy;
   assign drain_finish = drain_go && drain_beat == 8'hff;
+
+  // Track the data unit that holds its channel
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_open <= 1'b0;
+    end else if (beat_issue) begin
+      data_open <= head.beat != 8'hff;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_issue) begin
+      data_channel <= head.channel;
+    end
+  end
+
+  // Start a drain only where no data unit takes its channel first
+  // Data beats reach the dispatch a few cycles ahead of drain beats, so a
+  // drain started while a data unit of its channel is open or next would
+  // wait for that whole unit and hold back every drain behind it. Across the
+  // last beat of a unit or a seal the next unit is not yet seen, so a new
+  // drain waits one cycle there.
+  assign drain_fresh   = drain_beat == 8'd0;
+  assign drain_blocked = drain_fresh
+                      && ((head_valid && (head.seal || head.beat == 8'hff || head.channel == drain.stripe[1:0]))
+                       || (data_open && data_channel == drain.stripe[1:0]));
+
+  // Give way to the drain that unit 0 at the head waits for
+  assign head_waits    = head_valid && !head.seal && head_unit0 && drain_pending[head.slot];
+  assign drain_yield   = drain_fresh && head_waits && drain_slot != head.slot;
+  assign drain_release = drain_valid && drain_fresh
+                      && (drain_yield
+                       || (head_valid && !head.seal && head.channel == drain.stripe[1:0])
+                       || (data_open && data_channel == drain.stripe[1:0]));
+
+  // Choose the next drain
+  // The slot whose unit 0 waits at the head goes first, then the oldest
+  // pending drain whose channel no data unit holds.
+  assign pick_open = !drain_valid || drain_release;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      candidate[k] = drain_pending[k] && !(drain_valid && drain_slot == 2'(k));
+      eligible[k]  = candidate[k]
+                  && !(head_valid && !head.seal && head.channel == pending[k].stripe[1:0])
+                  && !(data_open && data_channel == pending[k].stripe[1:0]);
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      oldest[k] = eligible[k] && (drain_older[k] & eligible) == '0;
+    end
+    if (head_waits && eligible[head.slot]) begin
+      pick = '0;
+      pick[head.slot] = 1'b1;
+    end else begin
+      pick = oldest;
+    end
+    pick_slot = 2'd0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (pick[k]) begin
+        pick_slot = 2'(k);
+      end
+    end
+  end
+
+  assign drain = pending[drain_slot];
+
+  // Send a drain straight to the read side when nothing else is pending
+  assign push_direct = push && candidate == '0;
 
   // Hold a zero seal one cycle when the slot's seal drain ends, so that two
   // seal_done pulses of one slot never merge.
-  assign seal_clash = drain_finish && drain.seal && drain.slot == head.slot;
+  assign seal_clash = drain_finish && drain.seal && drain_slot == head.slot;
   assign seal_issue = head_valid && head.seal && !(head_unit0 && seal_clash);
 
   // Queue a drain at the stripe end or at a seal with data
   assign push = (beat_issue && head.stripe_end) || (seal_issue && !head_unit0);
 
   always_comb begin
-    push_entry.slot   = head.slot;
     push_entry.zone   = head.zone;
     push_entry.stripe = head.stripe;
     push_entry.seal   = head.seal;
@@ -234,24 +311,27 @@ module zae_parity
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_wr      <= 2'd0;
-      queue_rd      <= 2'd0;
-      queue_count   <= 3'd0;
       drain_pending <= '0;
+      drain_valid   <= 1'b0;
       drain_beat    <= 8'd0;
+      for (int k = 0; k < SLOTS; k++) begin
+        drain_older[k] <= '0;
+      end
     end else begin
-      if (push) begin
-        queue_wr <= queue_wr + 2'd1;
-      end
       if (drain_finish) begin
-        queue_rd <= queue_rd + 2'd1;
-      end
-      queue_count <= queue_count + {2'b00, push} - {2'b00, drain_finish};
-      if (drain_finish) begin
-        drain_pending[drain.slot] <= 1'b0;
+        drain_pending[drain_slot] <= 1'b0;
       end
       if (push) begin
         drain_pending[head.slot] <= 1'b1;
+        for (int k = 0; k < SLOTS; k++) begin
+          drain_older[k][head.slot] <= 1'b0;
+        end
+        drain_older[head.slot] <= drain_pending;
+      end
+      if (drain_finish) begin
+        drain_valid <= 1'b0;
+      end else if (pick_open) begin
+        drain_valid <= pick != '0 || push_direct;
       end
       if (drain_go) begin
         drain_beat <= drain_beat + 8'd1;
@@ -261,7 +341,10 @@ module zae_parity
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue[queue_wr] <= push_entry;
+      pending[head.slot] <= push_entry;
+    end
+    if (pick_open) begin
+      drain_slot <= pick != '0 ? pick_slot : head.slot;
     end
   end
 
@@ -269,7 +352,7 @@ module zae_parity
   always_comb begin
     seal_done_next = '0;
     if (drain_finish && drain.seal) begin
-      seal_done_next[drain.slot] = 1'b1;
+      seal_done_next[drain_slot] = 1'b1;
     end
     if (seal_issue && head_unit0) begin
       seal_done_next[head.slot] = 1'b1;
@@ -310,7 +393,7 @@ module zae_parity
     for (int g = 0; g < 2; g++) begin
       intake_read[g] = beat_issue && !head_unit0 && head.beat[0] == g[0];
       drain_read[g]  = drain_go && drain_group == g[0];
-      port1_row[g]   = intake_read[g] ? {head.slot, head.beat[7:1]} : {drain.slot, drain_beat[7:1]};
+      port1_row[g]   = intake_read[g] ? {head.slot, head.beat[7:1]} : {drain_slot, drain_beat[7:1]};
     end
   end
 
