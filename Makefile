@@ -46,6 +46,7 @@ function: sram-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 	tests/run_fifo.sh
 	tests/run_xprop.sh
+	tests/run_reset_orders.sh
 
 # continuous integration
 ci: function place-ci

@@ -123,6 +123,11 @@ module zae_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     random_seed(seed ^ test_name.len() * 32'h01000193);
     host.seed = seed;
+
+    // release at once the reset that a power-up order asserts second
+    if (test_name == "reset_core" || test_name == "reset_both") ch_rst_n = 1;
+    else if (test_name == "reset_ch") core_rst_n = 1;
+
     ch_phase = real'(random_range(0, 11763)) / 1000.0;
     reset_length = 16.0 * ((core_period > ch_period) ? core_period : ch_period);
     $display("test %s seed %0d core period %0.3f ns ch phase %0.3f ns", test_name, seed, core_period, ch_phase);
@@ -232,12 +237,13 @@ module zae_tb;
 
     // check nothing is taken or offered in reset
     if (!core_rst_n) begin
+      core_started = 1;
       core_reset_cycles++;
       if (core_reset_cycles > 2 && (cmd_tready || wdata_tready || cpl_tvalid))
         bench_error($sformatf("core reset: cmd_tready %0d wdata_tready %0d cpl_tvalid %0d",
                               cmd_tready, wdata_tready, cpl_tvalid));
       cpl_offered = 0;
-    end else begin
+    end else if (core_started) begin
       core_reset_cycles = 0;
       if (cpl_offered && (!cpl_tvalid || cpl_tdata != cpl_offered_word))
         bench_error("completion withdrawn or changed while stalled");
@@ -252,16 +258,20 @@ module zae_tb;
       cpl_offered_word = cpl_tdata;
     end
 
-    cpl_tready <= !cpl_block && random_percent(cpl_ready_percent);
+    cpl_tready <= core_started && !cpl_block && random_percent(cpl_ready_percent);
   end
 
   int ch_reset_cycles = 0;
   int core_reset_ch_cycles = 0;
+  bit ch_started = 0;
 
+  // The channel side keeps its power-on state until its first reset, so the
+  // core reset check waits for that reset.
   always @(posedge ch_clk) begin
+    if (!ch_rst_n) ch_started = 1;
     if (!ch_rst_n) ch_reset_cycles++;
     else ch_reset_cycles = 0;
-    if (!core_rst_n) core_reset_ch_cycles++;
+    if (!core_rst_n && ch_started) core_reset_ch_cycles++;
     else core_reset_ch_cycles = 0;
 
     if (ch_reset_cycles > 2 && (ch_tvalid != 0 || ch_ack_tready != 0))
@@ -272,6 +282,7 @@ module zae_tb;
 
   // generation and scoreboard across resets
   always @(negedge core_rst_n) begin
+    core_started = 1;
     if (ch_rst_n) begin
       previous_gen = current_gen;
       current_gen = current_gen + 1;
@@ -485,6 +496,37 @@ module zae_tb;
     for (int z = 1; z < zones; z++) if (zone_units[z] < least) least = zone_units[z];
     return least;
   endfunction
+
+  // Zone 0 ends each stripe just as zone 1's unit 14 wants the channel of
+  // zone 0's parity. Commands and data are always offered.
+  task automatic run_drain_channel_rate();
+    longint first_count;
+    longint window_start;
+    longint window_beats;
+
+    wait_idle();
+    wait_channels_quiet();
+    wait_cycles(200);
+    $display("rate: zone 1 at offset 19, then 5-unit appends alternating zones 0 and 1");
+    ack_delay_min = 2;
+    ack_delay_max = 12;
+    configure_zones(0, 2);
+    host.append(1, 19);
+    for (int i = 0; i < 14; i++) host.append(i % 2, 5);
+
+    // count 16,000 cycles after a warm-up of 4,000 from the first beat
+    first_count = beats_accepted;
+    while (beats_accepted == first_count) @(posedge core_clk);
+    wait_cycles(4000);
+    window_start = beats_accepted;
+    wait_cycles(16000);
+    window_beats = beats_accepted - window_start;
+    if (host.data_queue.size() == 0) bench_error("data ran out inside the rate window");
+    $display("rate: %0d beats in 16,000 cycles", window_beats);
+    check_rate("two_zone_drain_beats_per_kcycle", int'(window_beats * 1000 / 16000), 995);
+    close_zones(0, 2);
+    wait_idle();
+  endtask
 
   task automatic run_lengths();
     int lengths [5] = '{1, 2, 4, 16, 64};
@@ -1303,8 +1345,47 @@ module zae_tb;
     scenario = "";
   endtask
 
+  // core reset while a unit waits on a stalled beat, with tready low until
+  // after the reset
+  task automatic reset_core_stalled_beat(int channel, int beats, real ready_delay);
+    int unit;
+    int waited;
+
+    unit = (channel + 3) % 4;
+    scenario = $sformatf("beat %0d of unit %0d stalled on channel %0d over a core reset", beats, unit, channel);
+    $display("reset_core: unit %0d stalls at beat %0d on channel %0d, ready %0.1f ns after the reset",
+             unit, beats, channel, ready_delay);
+    if (beats == 0) channel_stall[channel] = 1;
+    else stall_at_beat[channel] = beats;
+    host.configure(0, 32'h1000, 100000);
+    host.append(0, (unit < 2) ? 2 : unit + 1);
+
+    // wait for the stall, then reset 20 cycles into it
+    waited = 0;
+    while (!(channel_stall[channel] && ch_tvalid[channel])) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20000) stop_fail($sformatf("no beat stalled on channel %0d", channel));
+    end
+    wait_cycles(20);
+    core_reset_pulse();
+    #(ready_delay);
+    channel_stall[channel] = 0;
+
+    // units on every channel after the abort
+    host.configure(0, 32'h1000, 100000);
+    host.append(0, 6);
+    host.close_zone(0);
+    wait_idle(20000);
+    wait_channels_quiet(20000);
+    scenario = "";
+  endtask
+
   task automatic run_reset_core();
     int stalled;
+    int received;
+
+    power_up_traffic();
 
     // acknowledgments outstanding and a beat stalled on a channel
     $display("reset_core: reset with a stalled beat and acknowledgments outstanding");
@@ -1312,7 +1393,8 @@ module zae_tb;
     ack_delay_max = 900;
     configure_zones(0, 2);
     random_appends(0, 2, 8, 2, 10);
-    while (units_received < 4) @(posedge core_clk);
+    received = units_received;
+    while (units_received < received + 4) @(posedge core_clk);
     stalled = -1;
     while (stalled < 0) begin
       @(posedge ch_clk);
@@ -1344,6 +1426,15 @@ module zae_tb;
     ack_delay_max = 30;
     wait_idle();
     wait_channels_quiet();
+
+    // The stalled beat is taken after the reset. The channel side still sees
+    // the reset for up to about 60 ns, so 100 ns and more need the owed abort
+    // beat to be kept.
+    reset_core_stalled_beat(1, 11, 25.0);
+    reset_core_stalled_beat(1, 11, 100.0);
+    reset_core_stalled_beat(2, 0, 100.0);
+    reset_core_stalled_beat(3, 100, 500.0);
+    reset_core_stalled_beat(0, 0, 2500.0);
     reset_core_pipeline_full();
 
     // reset at other phases in traffic
@@ -1439,6 +1530,7 @@ module zae_tb;
 
   task automatic run_reset_ch();
     int strays;
+    power_up_traffic();
     ack_delay_min = 20;
     ack_delay_max = 300;
     configure_zones(0, 3);
@@ -1524,6 +1616,7 @@ module zae_tb;
   endtask
 
   task automatic run_reset_both();
+    power_up_traffic();
     ack_delay_min = 1;
     ack_delay_max = 200;
     for (int i = 0; i < 8; i++) begin
@@ -1555,6 +1648,62 @@ module zae_tb;
     end
 
     reset_both_cycle_sweep();
+  endtask
+
+  // Power-up. The reset runs start from one order each of the two resets,
+  // with the registers in their power-on state, and the other runs from
+  // both resets together.
+  task automatic power_on_reset();
+    int gap;
+    int overlap;
+
+    case (test_name)
+      "reset_core": begin
+        gap = random_range(1, 20);
+        $display("power-up: core reset, then channel reset %0d core cycles after its end", gap);
+        #(reset_length);
+        core_rst_n = 1;
+        #(gap * core_period);
+        ch_reset_pulse();
+      end
+      "reset_ch": begin
+        gap = random_range(1, 20);
+        $display("power-up: channel reset, then core reset %0d core cycles after its end", gap);
+        #(reset_length);
+        ch_rst_n = 1;
+        #(gap * core_period);
+        core_reset_pulse();
+      end
+      "reset_both": begin
+        overlap = random_range(1, 4);
+        $display("power-up: core reset, channel reset from %0d core cycles before its end", overlap);
+        #(reset_length - overlap * core_period);
+        ch_rst_n = 0;
+        #(overlap * core_period);
+        core_rst_n = 1;
+        #(reset_length - overlap * core_period);
+        ch_rst_n = 1;
+      end
+      default: begin
+        #(reset_length);
+        core_rst_n = 1;
+        ch_rst_n = 1;
+      end
+    endcase
+    wait_cycles(4);
+  endtask
+
+  // zones 0 to 3 right after the power-up resets
+  task automatic power_up_traffic();
+    scenario = "traffic after the power-up resets";
+    $display("power-up: one append of 1 to 20 units to each of zones 0 to 3");
+    configure_zones(0, 4);
+    for (int z = 0; z < 4; z++) host.append(z, random_range(1, 20));
+    close_zones(0, 4);
+    wait_idle(60000);
+    wait_channels_quiet(60000);
+    wait_cycles(100);
+    scenario = "";
   endtask
 
   // case replay
@@ -1763,16 +1912,15 @@ module zae_tb;
       end
     join_none
 
-    // power-on reset
-    #(reset_length);
-    core_rst_n = 1;
-    ch_rst_n = 1;
-    wait_cycles(4);
+    power_on_reset();
 
     case (test_name)
       "workload": run_rate(2, 3, "beats_per_kcycle", 995);
       "one_zone": run_rate(1, 3, "one_zone_beats_per_kcycle", 930);
-      "four_zones": run_rate(4, 2, "four_zone_beats_per_kcycle", 995);
+      "four_zones": begin
+        run_rate(4, 2, "four_zone_beats_per_kcycle", 995);
+        run_drain_channel_rate();
+      end
       "lengths": run_lengths();
       "backpressure": run_backpressure();
       "zone_ops": run_zone_ops();

@@ -32,6 +32,7 @@ module zae_tb_channel
 
   longint cycle = 0;
   bit in_reset = 0;
+  bit started = 0;
 
   // outputs as registered, before the drive delay
   logic tready_q = 0;
@@ -47,8 +48,15 @@ module zae_tb_channel
   int unit_epoch;
   int unit_reset_count;
   int offer_reset_count;
+  longint offer_cycle;
+  int reset_seen_count = 0;
+  longint reset_cycle = -100;
+  int abort_wait;
   bit unit_stale;
   bit unit_known;
+  bit unit_judged;
+  bit offer_judged;
+  longint judge_cycle = 0;
   bit unit_parity;
   logic [31:0] unit_lba_now;
   logic [31:0] parity_lba [$];
@@ -107,13 +115,25 @@ module zae_tb_channel
     unit_stale = 0;
     unit_parity = (unit == PARITY_UNIT);
     unit_known = 1;
+    unit_judged = offer_judged;
+    abort_wait = 0;
     fold = 0;
+
+    // frame a unit from the core side's power-on state, and judge nothing else
+    if (!unit_judged) begin
+      unit_epoch = -1;
+      unit_known = 0;
+      return;
+    end
 
     // check generation
     // A first beat offered before a core reset cannot be withdrawn, so it can
     // still be taken after the reset with the old generation.
     if (gen == current_gen) unit_epoch = core_reset_count;
-    else if (core_reset_active && gen == previous_gen) unit_epoch = -1;
+    else if (core_reset_active && gen == previous_gen) begin
+      unit_epoch = -1;
+      unit_reset_count = core_reset_count - 1;
+    end
     else if (offer_reset_count != core_reset_count && gen == previous_gen) begin
       unit_epoch = -1;
       unit_reset_count = offer_reset_count;
@@ -177,21 +197,28 @@ module zae_tb_channel
     // first beat opens a unit
     if (!in_unit) begin
       if (!tuser[31]) begin
-        bench_error($sformatf("ch%0d: beat of %s without a first beat", CHANNEL, describe(tuser[29:0])));
+        if (offer_judged) bench_error($sformatf("ch%0d: beat of %s without a first beat", CHANNEL, describe(tuser[29:0])));
         return;
       end
       if (tuser[30]) bench_error($sformatf("ch%0d: abort beat opens %s", CHANNEL, describe(tuser[29:0])));
       start_unit();
     end else begin
       unit_beat++;
-      if (tuser[31]) bench_error($sformatf("ch%0d: first beat of %s inside %s at beat %0d",
-                                           CHANNEL, describe(tuser[29:0]), describe(unit_descriptor), unit_beat));
-      if (tuser[29:0] != unit_descriptor)
+      if (tuser[31] && unit_judged)
+        bench_error($sformatf("ch%0d: first beat of %s inside %s at beat %0d",
+                              CHANNEL, describe(tuser[29:0]), describe(unit_descriptor), unit_beat));
+      if (tuser[29:0] != unit_descriptor && unit_judged)
         bench_error($sformatf("ch%0d: descriptor changed from %s to %s at beat %0d",
                               CHANNEL, describe(unit_descriptor), describe(tuser[29:0]), unit_beat));
       if (unit_stale && !tuser[30])
         bench_error($sformatf("ch%0d: %s offered before a core reset goes on past its first beat",
                               CHANNEL, describe(unit_descriptor)));
+
+      // Only a beat offered before the reset reached the channel side may
+      // follow a core reset, and the abort beat after it.
+      if (!unit_stale && !tuser[30] && unit_reset_count != core_reset_count && offer_cycle > reset_cycle + 4)
+        bench_error($sformatf("ch%0d: %s goes on at beat %0d after a core reset",
+                              CHANNEL, describe(unit_descriptor), unit_beat));
     end
     channel_beat[CHANNEL] = unit_beat;
     channel_busy[CHANNEL] = 1;
@@ -217,11 +244,11 @@ module zae_tb_channel
                               CHANNEL, describe(unit_descriptor), unit_beat, tdata, expected));
     end
     for (int k = 0; k < 4; k++) fold += tdata[32*k +: 32] * 32'(4 * unit_beat + k + 1);
-    if (tlast != (unit_beat == UNIT_BEATS - 1))
+    if (tlast != (unit_beat == UNIT_BEATS - 1) && unit_judged)
       bench_error($sformatf("ch%0d: %s tlast %0d at beat %0d", CHANNEL, describe(unit_descriptor), tlast, unit_beat));
 
     // complete unit is owed an acknowledgment
-    if (unit_beat == UNIT_BEATS - 1) begin
+    if (unit_judged ? unit_beat == UNIT_BEATS - 1 : tlast) begin
       unit_key_t key;
       owed_t entry;
       key = unit_key(unit_descriptor[3:0], unit_descriptor[23:4], unit_descriptor[27:24]);
@@ -295,9 +322,19 @@ module zae_tb_channel
       ack_tvalid_q <= 0;
       ack_tdata_q <= 0;
       last_offered = 0;
+      started = 1;
+    end else if (!started) begin
+      // Judge nothing before the first channel reset, since the channel
+      // side holds its power-on state until then
+      tready_q <= 0;
+      ack_tvalid_q <= 0;
     end else begin
       in_reset = 0;
       cycle++;
+      if (reset_seen_count != core_reset_count) begin
+        reset_seen_count = core_reset_count;
+        reset_cycle = cycle;
+      end
 
       // check no beat is withdrawn
       if (last_offered) begin
@@ -307,8 +344,32 @@ module zae_tb_channel
           bench_error($sformatf("ch%0d: beat changed while stalled", CHANNEL));
       end
 
-      if (tvalid && !last_offered) offer_reset_count = core_reset_count;
-      if (tvalid && tready_q) take_beat();
+      // Judge beats from a few cycles after the core side's first reset
+      // has reached the channel side.
+      if (!core_started) judge_cycle = cycle + 4;
+      if (tvalid && !last_offered) begin
+        offer_reset_count = core_reset_count;
+        offer_cycle = cycle;
+        offer_judged = core_started && cycle > judge_cycle;
+      end
+      if (tvalid && tready_q) begin
+        take_beat();
+
+        // stall once the unit has the asked number of beats
+        if (in_unit && stall_at_beat[CHANNEL] == unit_beat + 1) begin
+          channel_stall[CHANNEL] = 1;
+          stall_at_beat[CHANNEL] = -1;
+        end
+      end
+
+      // check a unit cut by a core reset gets its abort beat once ready
+      if (in_unit && unit_reset_count != core_reset_count && cycle > reset_cycle + 4 && tready_q) begin
+        abort_wait++;
+        if (abort_wait == ABORT_WAIT_CYCLES)
+          bench_error($sformatf("ch%0d: %s cut by a core reset at beat %0d has no abort beat after %0d ready cycles",
+                                CHANNEL, describe(unit_descriptor), unit_beat, ABORT_WAIT_CYCLES));
+      end
+
       last_offered = tvalid && !tready_q;
       last_data = tdata;
       last_user = tuser;

@@ -110,6 +110,7 @@ package zae_tb_pkg;
   bit hold_old_channel [4] = '{0, 0, 0, 0};
   bit hold_new_acks = 0;
   bit channel_stall [4] = '{0, 0, 0, 0};
+  int stall_at_beat [4] = '{-1, -1, -1, -1};
   int channel_ready_percent = 100;
   int ack_delay_min = 1;
   int ack_delay_max = 16;
@@ -126,6 +127,10 @@ package zae_tb_pkg;
   bit [1:0] previous_gen = 0;
   bit core_reset_active = 0;
   int core_reset_count = 0;
+  bit core_started = 0;
+
+  // ready cycles that a unit cut by a core reset may wait for its abort beat
+  localparam int ABORT_WAIT_CYCLES = 64;
 
   // units and parity folds of a replayed case
   bit log_units = 0;
