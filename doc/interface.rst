@@ -376,8 +376,10 @@ Where requests meet
        tie in one cycle the parity drain goes first
    * - Unit 0 of a stripe and the previous stripe's parity drain of the same
        zone
-     - Unit 0 takes its channel only after the drain has taken its own
-       channel, and then follows the drain row by row
+     - Unit 0 follows the drain. At the ports its first beat can come a few
+       ``ch_clk`` cycles before the parity unit's first beat, and it leads
+       the parity unit by at most 2 x ``STAGE_DEPTH`` + 11 beats (19 at depth
+       4) while the parity channel is stalled
    * - Full completion ring (64 entries for a slot, besides the completion
        offered on ``cpl_``)
      - The command that needs an entry waits, and commands behind it wait too
