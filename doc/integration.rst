@@ -9,15 +9,15 @@ runs on two asynchronous clocks, ``core_clk`` at 80 MHz and ``ch_clk`` at
 power, clock, reset and test it, and read its hand-off views. The behaviour
 at the ports is specified in the interface specification.
 
-This note describes release 1.2, the final database of run r23, one
-``make signoff`` of commit a9d8418 from an empty build folder (record
-"Release 1.2"). Its sign-off gives SIGNOFF PASS with 29 checks passing, with
-setup +0.054 ns at ss, hold +0.079 ns at ff in both modes and clean routing,
-drc, lvs and antenna. The project's own checks still miss the plan's clock
-insertion, tree transition and trunk targets, so ``make signoff`` ends with
-an error although sign-off passes (see What is open). Where a section gives
-figures of an earlier run (r14, run of commit b103d61, or release 1.1), it
-names that run; those sections were not measured again on release 1.2.
+This note describes release 1.3, the final database of run r26, the layout of
+commit c50fd3e from an empty build folder, signed off at 5fe5013 (record
+"Release 1.3"). Its sign-off gives SIGNOFF PASS with 29 checks passing, with
+setup +0.255 ns at ss, hold +0.071 ns at ff in both modes and clean routing,
+drc, lvs and antenna. The project's own checks still miss the plan's tree
+transition and trunk targets, so ``make signoff`` ends with an error although
+sign-off passes (see What is open). Where a section gives figures of an
+earlier run (r14, run of commit b103d61, or release 1.1), it names that run;
+those sections were not measured again on release 1.3.
 
 Outline
 -------
@@ -217,63 +217,51 @@ therefore reach the block's clock pin earlier than the registers on your side
 of the interface by the block's mean insertion delay, and your timing must
 allow for the skew among the block's port registers.
 
-.. list-table:: Insertion delay and skew, run r14
+.. list-table:: Port registers, release 1.3
    :header-rows: 1
 
    * - Figure
      - ``core_clk``
      - ``ch_clk``
-     - Source
    * - Mean arrival at the port registers, ss
-     - 3.677 ns
-     - 1.442 ns
-     - sign-off
+     - 3.422 ns
+     - 1.398 ns
    * - Mean arrival at the port registers, tt and ff
-     - 2.010 ns and 1.324 ns
-     - 0.791 ns and 0.533 ns
-     - sign-off
-   * - Latest arrival at a register or SRAM clock pin, ss
-     - 4.411 ns (target 4.0 ns)
-     - 1.759 ns
-     - project clock check
-   * - Skew over every register and SRAM clock pin, ss
-     - 0.991 ns (target 0.6 ns)
-     - 0.387 ns
-     - project clock check
+     - 1.907 ns and 1.292 ns
+     - 0.773 ns and 0.525 ns
    * - Skew of the port registers about the mean, ss
-     - 0.316 ns (limit 0.5 ns)
-     - 0.207 ns
-     - sign-off
+     - 0.213 ns (limit 0.5 ns)
+     - 0.182 ns
 
-The figures are those of r14's sign-off report and project clock check
-(record "r14: one build of one commit"). All of them rest on the SRAMs'
-typical-only views and are estimates. Each Liberty view also carries the
-insertion of its corner as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on both clock pins, for your clock tree tool.
+The figures are those of release 1.3's sign-off report (record "Release
+1.3"). All of them rest on the SRAMs' typical-only views and are estimates.
+Each Liberty view also carries the insertion of its corner as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on both clock pins, for
+your clock tree tool.
 
 With the inverter trunk of the plan's clock section and the skew stage
-after routing, release 1.2's final database gives these figures in the
+after routing, release 1.3's final database gives these figures in the
 project's clock check, with sign-off's extraction of each corner (record
-"Release 1.2"). The views of release 1.2 carry them.
+"Release 1.3"). The views of release 1.3 carry them.
 
-.. list-table:: Insertion delay and skew, release 1.2
+.. list-table:: Insertion delay and skew, release 1.3
    :header-rows: 1
 
    * - Figure
      - ``core_clk``
      - ``ch_clk``
    * - Latest arrival at a register or SRAM clock pin, ss
-     - 4.110 ns (target 4.0 ns)
-     - 1.651 ns
+     - 3.946 ns (target 4.0 ns)
+     - 1.686 ns
    * - Skew over every register and SRAM clock pin, ss
-     - 0.667 ns (target 0.6 ns)
-     - 0.308 ns
+     - 0.510 ns (target 0.6 ns)
+     - 0.329 ns
    * - Latest arrival and skew, tt
-     - 2.254 ns and 0.376 ns
-     - 0.881 ns and 0.142 ns
+     - 2.177 ns and 0.302 ns
+     - 0.899 ns and 0.156 ns
    * - Latest arrival and skew, ff
-     - 1.518 ns and 0.240 ns
-     - 0.589 ns and 0.092 ns
+     - 1.454 ns and 0.186 ns
+     - 0.602 ns and 0.100 ns
 
 Resets
 ------
@@ -433,26 +421,26 @@ their transitions, so that your own driver delay is not counted twice. Note
 these limits of the models:
 
 - A clock to output arc gives the late time only. For hold at your side of
-  the outputs, the earliest time is lower (in the header of release 1.2:
-  3.890 ns for ``core_clk`` and 1.953 ns for ``ch_clk`` at ss).
+  the outputs, the earliest time is lower (in the header of release 1.3:
+  3.960 ns for ``core_clk`` and 2.020 ns for ``ch_clk`` at ss).
 - The clock to output arcs begin at the block's clock pin, so you must
   count each output budget from the reference pin's clock arrival yourself,
   as flat timing does: the late arrival for setup and the early one for
   hold. The model's header gives both. The model also counts the SDC's
-  0.020 pF output load twice, so its output setup is 6 to 12 ps
-  pessimistic at ``scan_out[6]`` (release 1.2: 0.074 ns against 0.086 ns
-  flat at ss).
-- At ff, the worst input misses hold by 7 ps in the model (6 ps flat) when
-  no driver delay is added. It is ``ch3_ack_tdata[24]``, an acknowledgment
-  input of channel 3. Your driver and wire must add at least 7 ps there.
+  0.020 pF output load twice, so its output setup is 11 to 21 ps
+  pessimistic at ``scan_out[6]`` and ``scan_out[7]`` (release 1.3:
+  1.537 ns against 1.558 ns flat at ss).
+- At ff, the worst input misses hold by 16 ps in the model and flat when
+  no driver delay is added. It is ``ch3_ack_tdata[9]``, an acknowledgment
+  input of channel 3. Your driver and wire must add at least 16 ps there.
   With the SDC's ``buf_2`` drivers, sign-off holds the channel 3
-  acknowledgment inputs at +0.079 ns at ff (release 1.2).
+  acknowledgment inputs at +0.071 ns at ff (release 1.3).
 
 The read-back timed each model against the SDC's port budgets and compared it
 with flat timing of the routed block without input drivers. Each cell gives
 the model's slack first.
 
-.. list-table:: Worst port slack of release 1.2 (ns), model and flat
+.. list-table:: Worst port slack of release 1.3 (ns), model and flat
    :header-rows: 1
 
    * - Corner
@@ -461,28 +449,27 @@ the model's slack first.
      - Output setup
      - Output hold
    * - ss
-     - 0.300 and 0.300
-     - 0.089 and 0.090
-     - 0.074 and 0.086
-     - 1.126 and 0.762
+     - 0.431 and 0.431
+     - 0.051 and 0.052
+     - 1.537 and 1.558
+     - 1.180 and 0.807
    * - tt
-     - 3.143 and 3.143
-     - 0.034 and 0.035
-     - 2.998 and 3.006
-     - 0.528 and 0.373
+     - 3.234 and 3.234
+     - 0.018 and 0.018
+     - 3.810 and 3.824
+     - 0.555 and 0.397
    * - ff
-     - 4.250 and 4.250
-     - -0.007 and -0.006
-     - 4.116 and 4.122
-     - 0.331 and 0.226
+     - 4.290 and 4.291
+     - -0.016 and -0.016
+     - 4.714 and 4.725
+     - 0.348 and 0.240
 
-The worst input setup path is ``scan_in[7]`` and the worst output setup path
-``scan_out[6]`` at every corner, and the worst output hold path is
-``ch1_tdata[96]`` at ss and tt. The output figures are the read-back of
-4050e2c on release 1.2's views, run after its build. The build's own
-read-back, with the earlier rule, gave -0.096 ns for output setup at ss.
-The model's output hold is optimistic by up to 0.36 ns, since its arcs give
-the late time only (first item above).
+The worst input setup path is ``scan_in[6]`` at every corner, the worst
+output setup path ``scan_out[6]`` at ss and tt and ``scan_out[7]`` at ff,
+the worst input hold path ``ch3_ack_tdata[9]`` and the worst output hold
+path ``ch1_tdata[10]``. These are the read-back of run r26's views. The
+model's output hold is optimistic by up to 0.37 ns, since its arcs give the
+late time only (first item above).
 
 For the chip's sign-off, time the block flat with the netlist, SPEF, SDC and
 grade files, since that is how the block itself is signed off.
@@ -490,37 +477,31 @@ grade files, since that is how the block itself is signed off.
 What is open
 ------------
 
-Release 1.2 (run r23, commit a9d8418) passes sign-off, and
-``signoff/pending`` holds no sign-off item. The project's own checks miss
-four targets of the plan, so ``make signoff`` ends with an error. Each miss
-has one row in ``signoff/pending`` with a key that begins with ``own:``.
-Sign-off reads only the keys under its own name and ignores these rows. The
-attempts made on each target are listed in those rows.
+Release 1.3 (run r26) passes sign-off, and ``signoff/pending`` holds no
+sign-off item. The project's own checks miss two targets of the plan, so
+``make signoff`` ends with an error. Each miss has one row in
+``signoff/pending`` with a key that begins with ``own:``. Sign-off reads only
+the keys under its own name and ignores these rows. The attempts made on each
+target are listed in those rows.
 
-.. list-table:: Targets missed in release 1.2, project checks
+.. list-table:: Targets missed in release 1.3, project checks
    :header-rows: 1
 
    * - Target
      - Limit
-     - Release 1.2
-   * - ``core_clk`` insertion at ss, latest register or SRAM clock pin
-     - 4.0 ns
-     - 4.110 ns
-   * - ``core_clk`` skew at ss over every register and SRAM clock pin
-     - 0.6 ns
-     - 0.667 ns
-   * - Transition at the ``core_clk`` tree buffers, ss
+     - Release 1.3
+   * - Transition at the ``core_clk`` tree buffers and gate copies, ss
      - 0.40 ns
-     - 45 pins over, worst 0.560 ns at the gate copies and leaf buffers
-       of the drops of column 14 south
+     - 98 pins over, worst 0.475 ns at the trunk buffers of column 14
+       north and 0.442 ns at gate copies in ``u_stage0``
    * - Trunks on met4 and met5 at double width (trunk report)
      - no problems
-     - 12,517 problems, each a trunk piece on met1 to met3
+     - 11,870 problems, each a trunk piece on met1 to met3
 
 No signal net has met5 wire. Balance your tree against the port registers'
-mean arrival given under Clocks. The port skew itself (0.203 ns) meets
-sign-off's 0.5 ns. Every leaf clock pin meets 0.22 ns at ss (worst 0.192 ns)
-and 150 ps at tt (worst 113.8 ps), and the utilization of 46.21% meets the
+mean arrival given under Clocks. The port skew itself (0.213 ns) meets
+sign-off's 0.5 ns. Every leaf clock pin meets 0.22 ns at ss (worst 0.181 ns)
+and 150 ps at tt (worst 105.0 ps), and the utilization of 46.22% meets the
 plan's 45% within 2 points. The abstract shows met5 as used inside the
 block, so route no wire of yours over it.
 

@@ -547,16 +547,26 @@ macro area over the core area).
      - 0 (router)
      - 
      - 
+   * - r26
+     - release 1.3: ``make layout`` of c50fd3e (the three RTL repairs) from an empty folder, 00:00 to 03:21, twelve threads, then ``make signoff`` of 5fe5013 in the same folder; SIGNOFF PASS, project checks meet insertion (3.946 ns) and skew (0.510 ns) and miss 98 tree pins and the trunk report (11,870); no signal net on met5
+     - +0.255
+     - +1.558 (``scan_out[6]``)
+     - 0.000
+     - +0.071 at ff, both modes
+     - 0
+     - 0 (sign-off routing and drc)
+     - 36,288 (sign-off size, buffers and ties aside)
+     - 46.22%
 
 Records, by title: "First placements on the designed floorplan" (p1 to p4),
 "Stock clock tree on p4" (p5 and p6), "r1: first pass with the plan's
 trunks", "Trunk probes t1 to t13", "r2: first routed block and whole sign-off
-run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", "r12: clock delay on the early port registers", "r13: met5 guides and chain heads", "Probes c1, b2 and g3: diodes and met5 at global routing", "r14: one build of one commit" (with probes h1 to h3), "Probes i0 to i2: the inverter trunk at the tree stage", "Probes k0, k1 and d1, and run r16: skew stage and trunk rows", "r15 to r18: the inverter trunk in full builds", "Probes f1 to f3, a1 to a7 and k2: r18 finished, a fourth round, the global router's assertion, and the skew stage with its cells apart", "Release 1.1" (r22), "Probes e1 to e5, n1 to n3 and v1: met5, hold, the east drops and the views", "r23 to r25 and probe k3: the skew stage in a full build", "Release 1.2" (r23), and "Project checks seen to fail".
+run", "r3: gate copies at the leaves, scan enable tree, mended net names", "r4: net repair in the tree stage", "r5: outline at 45%, trunk guides and SRAM input buffers", "r6: feed nets cut at 240 fF and two-row trunk guides", "r7: repair after routing, and the trunks routed first", "r8: trunks fenced in the repair stage, and a second repair round", "Release 1.0" (r9), "r9c and r10: the router check in a child session, and a third repair round", "r11: the window lookup off the mapper's job step", "Probe g1: signal guides off met5", "r12: clock delay on the early port registers", "r13: met5 guides and chain heads", "Probes c1, b2 and g3: diodes and met5 at global routing", "r14: one build of one commit" (with probes h1 to h3), "Probes i0 to i2: the inverter trunk at the tree stage", "Probes k0, k1 and d1, and run r16: skew stage and trunk rows", "r15 to r18: the inverter trunk in full builds", "Probes f1 to f3, a1 to a7 and k2: r18 finished, a fourth round, the global router's assertion, and the skew stage with its cells apart", "Release 1.1" (r22), "Probes e1 to e5, n1 to n3 and v1: met5, hold, the east drops and the views", "r23 to r25 and probe k3: the skew stage in a full build", "Release 1.2" (r23), "Release 1.3" (r26), and "Project checks seen to fail".
 
 Project history
 ---------------
 
-The README gives release 1.1's figures. This section keeps the earlier
+The README gives release 1.3's figures. This section keeps the earlier
 figures and the steps that led to them, with the records holding the
 detail.
 
@@ -596,10 +606,18 @@ SIGNOFF PASS (29 passed, setup +0.094 ns at ss, hold +0.049 ns at ff) with
 all four repair rounds of main. Its project checks had not finished when it
 was recorded.
 
+Release 1.2 (r23, a9d8418, record "Release 1.2") gave SIGNOFF PASS with setup
++0.054 ns at ss and hold +0.079 ns at ff, and missed the project's
+``core_clk`` insertion (4.110 ns) and skew (0.667 ns), 45 tree pins over
+0.40 ns and the trunk report (12,517).
+
 RTL freeze was declared at a305008. Since then 65bf6cd has kept the
 completion masks packed, so that netlist and RTL register names agree (run
-r5), and 9268f57 has registered the mapper's window lookup to mend r9's
-setup miss (run r11). Each commit message gives its reason.
+r5), 9268f57 has registered the mapper's window lookup to mend r9's setup
+miss (run r11), and 1249653 and c50fd3e have repaired the abort beat after a
+stalled beat, the crossing FIFO pointers after any order of the resets and
+the drain order with several open zones (run r26, release 1.3). Each commit
+message gives its reason.
 
 Earlier figures
 ~~~~~~~~~~~~~~~

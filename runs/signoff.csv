@@ -1,6 +1,6 @@
 name,figure,value
 zae,bench_beats_per_kcycle,999
-zae,bench_cycles,44364
+zae,bench_cycles,44365
 zae,bench_four_zone_beats_per_kcycle,999
 zae,bench_len16_off0_beats_per_kcycle,999
 zae,bench_len16_off1_beats_per_kcycle,999
@@ -8,7 +8,7 @@ zae,bench_len16_off2_beats_per_kcycle,999
 zae,bench_len16_off3_beats_per_kcycle,999
 zae,bench_len1_off0_beats_per_kcycle,998
 zae,bench_len1_off1_beats_per_kcycle,1000
-zae,bench_len1_off2_beats_per_kcycle,1000
+zae,bench_len1_off2_beats_per_kcycle,999
 zae,bench_len1_off3_beats_per_kcycle,1000
 zae,bench_len2_off0_beats_per_kcycle,999
 zae,bench_len2_off1_beats_per_kcycle,999
@@ -23,17 +23,18 @@ zae,bench_len64_off1_beats_per_kcycle,999
 zae,bench_len64_off2_beats_per_kcycle,999
 zae,bench_len64_off3_beats_per_kcycle,999
 zae,bench_one_zone_beats_per_kcycle,999
-zae,cell_area_um2,983890
+zae,bench_two_zone_drain_beats_per_kcycle,999
+zae,cell_area_um2,982575
 zae,core_area_um2,7.50351e+06
 zae,die_area_um2,7.65e+06
 zae,die_aspect,3.26797
 zae,excepted_endpoints,5824
 zae,exceptions,20
-zae,hold_slack_ns,0.078956
+zae,hold_slack_ns,0.07121
 zae,max_delays_ns,16.764
 zae,period_ns,12.5
-zae,power_mw,195.29
-zae,setup_slack_ns,0.05416
-zae,synth_cells,38341
-zae,timed_endpoints,88226
-zae,wire_length_um,5.76295e+06
+zae,power_mw,194.427
+zae,setup_slack_ns,0.254532
+zae,synth_cells,38376
+zae,timed_endpoints,88220
+zae,wire_length_um,5.67673e+06
