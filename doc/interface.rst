@@ -407,8 +407,9 @@ reset and ``chN_tvalid`` during a channel reset. The channel side sees a core
 reset through a synchronizer, so ``chN_ack_tready`` falls by the fourth
 ``ch_clk`` edge after ``core_rst_n`` falls, and acknowledgments taken before
 then are dropped. After ``core_rst_n`` rises, ``cmd_tready`` and
-``wdata_tready`` stay low until the fifth ``core_clk`` edge, and a command
-offered from the rise is accepted at that edge.
+``wdata_tready`` stay low for three ``core_clk`` edges, and a command offered
+from the rise is accepted at the fourth, or at the fifth if the rise falls
+within the synchronizer's setup time before the first edge.
 
 .. list-table::
    :header-rows: 1
