@@ -681,8 +681,8 @@ Rows marked "not changed" say why.
        target, and does not judge ``ch_clk``.
      - minor
      - Not changed. The project's clock check holds both clocks to the
-       targets and its miss stands in ``signoff/pending``.
-     - the pending rows
+       targets, and its miss stands in the README's known issues.
+     - the README's known issues
    * - H16
      - The slow corner's hold view may carry the aging derate.
      - minor

@@ -479,10 +479,14 @@ What is open
 
 Release 1.4 (run r27) passes sign-off, and ``signoff/pending`` holds no
 sign-off item. The project's own checks miss two targets of the plan, so
-``make signoff`` ends with an error. Each miss has one row in
-``signoff/pending`` with a key that begins with ``own:``. Sign-off reads only
-the keys under its own name and ignores these rows. The attempts made on each
-target are listed in those rows.
+``make signoff`` ends with an error. The tree transition miss is a known
+issue of the README under the names of the slew items
+``zae:electrical:slew/func/ss_100C_1v60`` and
+``zae:electrical:slew/shift/ss_100C_1v60``, which hold clock path pins to
+the SDC's 0.40 ns; sign-off's record of release 1.4 does not show it. The
+trunk report's miss has one row in ``signoff/pending`` with a key that
+begins with ``own:``, which sign-off ignores. The attempts made on each
+target are listed in the README's known issues and in that row.
 
 .. list-table:: Targets missed in release 1.4, project checks
    :header-rows: 1
@@ -491,6 +495,8 @@ target are listed in those rows.
      - Limit
      - Release 1.4
    * - Transition at the ``core_clk`` tree buffers and gate copies, ss
+       (``zae:electrical:slew/func/ss_100C_1v60`` and
+       ``zae:electrical:slew/shift/ss_100C_1v60``)
      - 0.40 ns
      - 94 pins over, worst 0.475 ns at the trunk buffers of column 14
        north and 0.441 ns at gate copies in ``u_stage0``

@@ -17,8 +17,8 @@ figure reported with those builds, whose logs were not seen here):
 
 It gave **SIGNOFF PASS** with 29 checks passed and none failed. It is
 **not signed off against the specification**: the project's own checks still
-miss the tree transition and trunk targets (below, and in
-``signoff/pending``).
+miss the tree transition and trunk targets (below, and in the README's
+known issues).
 
 .. image:: release_1_4.png
 

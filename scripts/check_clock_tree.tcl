@@ -139,6 +139,8 @@ if {[info commands ord::get_db] eq ""} {
 
   # Read the figures of every session
   set table {}
+  set slew_over {}
+  set slew_worst {}
   foreach {mode corner result_file} $results {
     if {![file exists $result_file]} {
       lappend problems "$mode $corner: no figures written"
@@ -149,8 +151,12 @@ if {[info commands ord::get_db] eq ""} {
     while {[gets $handle line] >= 0} {
       if {[regexp {^slew (\S+) (\S+) (\d+) (\S+) (\S+) (\d+)$} $line -> clock kind count worst pin over]} {
         lappend table [list $mode $corner $clock $kind $count $worst $pin]
+        dict incr slew_over $mode/$corner $over
         if {$over > 0} {
           lappend problems "$mode $corner $clock: $over $kind pins over $limit(slew) ns, worst $worst ns at $pin"
+          if {![dict exists $slew_worst $mode/$corner] || $worst > [lindex [dict get $slew_worst $mode/$corner] 0]} {
+            dict set slew_worst $mode/$corner [list $worst $pin]
+          }
         }
       } elseif {[regexp {^latency (\S+) (\d+) (\S+) (\S+) (\S+) (\S+) (\d+)$} $line -> clock count low low_pin high high_pin leaf_over]} {
         set skew [format %.3f [expr {$high - $low}]]
@@ -222,6 +228,28 @@ if {[info commands ord::get_db] eq ""} {
     lappend lines [format "%-6s %-13s %-9s %-7s %6d %8.3f  %s" $mode $corner $clock $kind $count $worst $pin]
   }
   lappend lines ""
+
+  # Name the tree pins over the limit by mode and corner
+  # The names are those of sign-off's slew items for the mode and corner. The
+  # limit is the 0.40 ns that the SDC sets on clock paths
+  # (set_max_transition -clock_path), measured here on the tree pins.
+  set slew_rows {}
+  foreach {mode corner result_file} $results {
+    if {![dict exists $slew_over $mode/$corner]} continue
+    set over_count [dict get $slew_over $mode/$corner]
+    if {$over_count > 0} {
+      lassign [dict get $slew_worst $mode/$corner] worst pin
+      lappend slew_rows [format "zae:electrical:slew/%s/%s: %d tree pins over %s ns, worst %.4f ns at %s" \
+        $mode $corner $over_count $limit(slew) $worst $pin]
+    } else {
+      lappend slew_rows [format "zae:electrical:slew/%s/%s: no tree pin over %s ns" $mode $corner $limit(slew)]
+    }
+  }
+  lappend lines "Tree pins over the clock path limit, by the name of sign-off's slew item:"
+  foreach row $slew_rows {
+    lappend lines "    $row"
+  }
+  lappend lines ""
   lappend lines {*}$report_lines
   if {[info exists over_list]} {
     lappend lines ""
@@ -247,6 +275,9 @@ if {[info commands ord::get_db] eq ""} {
   # Print the summary
   foreach line $latency_rows {
     puts "check_clock_tree: $line"
+  }
+  foreach row $slew_rows {
+    puts "check_clock_tree: $row"
   }
   foreach problem [lrange $problems 0 9] {
     puts "    $problem"
@@ -439,14 +470,14 @@ foreach clock_name {core_clk ch_clk} {
   foreach kind {port buffer gate leaf other} {
     if {![info exists count($kind)]} continue
     set over_count [expr {[info exists over($kind)] ? $over($kind) : 0}]
-    puts $result [format "slew %s %s %d %.3f %s %d" $clock_name $kind $count($kind) \
+    puts $result [format "slew %s %s %d %.4f %s %d" $clock_name $kind $count($kind) \
       [lindex $worst($kind) 0] [lindex $worst($kind) 1] $over_count]
     puts [format "%s %s %-6s %6d pins, worst slew %.3f ns, %d over %s ns" $prefix $clock_name $kind \
       $count($kind) [lindex $worst($kind) 0] $over_count $limit(slew)]
   }
   foreach item [lrange [lsort -real -decreasing -index 0 $bad] 0 9] {
     lassign $item slew kind name
-    puts $result [format "over %s %s %s %.3f" $clock_name $kind $name $slew]
+    puts $result [format "over %s %s %s %.4f" $clock_name $kind $name $slew]
   }
   if {[llength $inverted]} {
     puts $result "inverted $clock_name [llength $inverted] [lindex $inverted 0]"
